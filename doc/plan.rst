@@ -1,0 +1,577 @@
+==================================
+Sepiolite-RKB Design Specification
+==================================
+
+Sepiolite-RKB is one slice of the trusted-I/O rekeying bridge of a
+confidential-computing root complex. The server I/O die stripes trusted posted
+writes by TLP across sixteen slices. Each slice authenticates and decrypts its
+TLPs with AES-256-GCM, checks that the requester's trust domain owns the target
+page, holds the plaintext until the tag verifies, and sends committed lines to
+the mesh stop re-encrypted with AES-128-XTS. The block is flat, with about
+50,000 placed cells and 19 SRAM macros, in ASAP7 at 1.125 GHz. The top module
+is sepiolite_rkb, the sign-off level is rkb, and the parameter ENGINES sets the
+number of AES round engines.
+
+What is seen at the ports and registers is specified in the Sepiolite-RKB
+Interface Specification. This document gives the function, the clocks, the
+derivation of the main sizes and margins, the floorplan and the clock tree.
+
+
+1. Function and Data Flow
+=========================
+
+1.1 Data Path
+-------------
+
+Data flows from the west edge to the east edge. Ingress checks the framing of
+each TLP on lclk and writes it into the crossing buffer as exactly N + 2 beats.
+The crossing buffer is 256 bits wide with no sideband, so ingress carries its
+framing-error flag in bit 0 of byte 16 of the MAC beat, which the port ignores.
+
+In cclk, the parser reads the header beat and looks up the stream table, the
+requester map, the table cache and the key valid bits. It keeps the parse
+result in a TLP record and starts GHASH, which first fetches the hash subkey.
+The crossing buffer has two read cursors on its one read port. The
+authentication cursor feeds ciphertext to GHASH at 16 bits a cycle, and the
+decryption cursor feeds the counter unit as keystream arrives from the engine
+pool. Plaintext lines are written to the hold buffer, where bank j holds block
+j of each line. A crossing-buffer entry is freed once both cursors have passed
+it.
+
+TLPs are decided in acceptance order, after GHASH. A committed TLP queues its
+lines for XTS. For each line the XTS unit sends one tweak job and four data
+jobs to the pool, with the tweak multiplied by alpha and the whitening applied
+around the data jobs. Egress assembles the lines in order and sends each as a
+64-byte write once it holds a mesh credit. A discarded TLP frees its hold
+slots and its crossing-buffer entries, and its remaining blocks are not
+decrypted.
+
+1.2 Units
+---------
+
+Each unit is one module, or a few, with one module per file. The units are
+listed below in data-flow order.
+
+==================  =====================  ==========  ==========================================
+Unit                Modules                Clock       Function
+==================  =====================  ==========  ==========================================
+Ingress             rkb_ingress            lclk        Framing, crossing-buffer write, admission
+                                                       tokens, reports
+Crossing buffer     rkb_xbuf               lclk, cclk  Four 128x64 register files as one 128 x 256
+                                                       FIFO, Gray pointers, two read cursors
+Front end           rkb_parse, rkb_stream  cclk        Header parse, stream table, decision
+GHASH               rkb_ghash              cclk        Digit-serial multiply, 16 bits a cycle,
+                                                       one-cycle accumulate, tag compare
+Decrypt             rkb_ctr                cclk        Counter and tag-mask jobs, keystream XOR
+Ownership           rkb_owner              cclk        Requester map in flops, table-cache lookup
+Hold buffer         rkb_hold               cclk        256 line slots in four 256x128 macros,
+                                                       commit queue
+Engine pool         rkb_pool, rkb_engine   cclk        Job scheduler and ENGINES round engines,
+                                                       each with its own key store
+XTS                 rkb_xts                cclk        Tweak jobs, multiply by alpha, whitening
+Egress              rkb_egress             cclk        In-order line assembly, credits, mesh
+                                                       output registers
+Keys                rkb_keyexp             cclk        Key expansion to every key store,
+                                                       hash-subkey job, load fences
+Registers           rkb_ahb, rkb_csr,      hclk, cclk  AHB-Lite slave, register crossing,
+                    rkb_log                            counters, discard log
+Links               rkb_link               each        Reset handshake between two domains
+==================  =====================  ==========  ==========================================
+
+SRAMs, clock gates and synchronizers stand behind wrappers: rkb_sram_256x128,
+rkb_sram_256x64, rkb_sram_128x64_2clk, rkb_clock_gate (ICGx1_ASAP7_75t_R),
+rkb_sync, rkb_pulse_sync and rkb_reset_sync.
+
+1.3 Round Engine
+----------------
+
+Each AES round is a two-stage loop. SubBytes is in the first stage, and
+ShiftRows, MixColumns and AddRoundKey are in the second. Two blocks are in
+flight, one in each slot, so an engine completes one round a cycle and a block
+occupies its slot for 2 x rounds cycles. The round key for the slot in the
+second stage is read from the key store one cycle ahead.
+
+Each slot has a next-block register, where the hold-buffer and counter-block
+sources are multiplexed. A job is assigned to it as soon as it is free, and its
+round-0 key is fetched then. The next block therefore enters in the cycle after
+the slot's last round, with no load bubble. An engine reads one round key a
+cycle, so two of its three key-store macros are idle in every cycle. Every
+round-0 key and every hash subkey is stored in two macros, so one copy is
+always on an idle macro.
+
+The pool serves the hash-subkey job first, then the tag-mask job E(K, J0), and
+then counter, tweak and XTS data jobs in turn, so none of the last three is
+starved. Key-store writes use cycles in which the target macro is idle, and the
+hash-subkey fetch of GHASH has priority over them.
+
+
+2. Targets
+==========
+
+The targets are listed below. The last two rows are measured by the sustained
+workload run of the testbench.
+
+==========================================  ====================================  =========
+Target                                      Value                                 Section
+==========================================  ====================================  =========
+Timing corner                               SS, 0.63 V, 100 C with 5% OCV, and    3.1
+                                            hold also at FF
+Setup uncertainty, cclk, lclk, hclk         27, 30 and 120 ps (3%)                3.1
+Hold uncertainty                            8 ps                                  3.1
+West edge, ingress on lclk                  450 ps input and output delay         3.3
+East edge, mesh port on cclk                578 ps input and output delay (65%)   3.3
+North edge, AHB-Lite on hclk                1.8 ns input and output delay         3.3
+cclk insertion delay                        At most 350 ps                        8.2
+cclk skew among flops not offset            At most 80 ps                         8.2
+Deliberate clock offsets                    Within 120 ps of nominal insertion    8.3
+Hold buffers                                At most 10% of standard-cell area     8.3
+SLVT cells                                  At most 32% of cells, LVT open        12
+Outline                                     1.6:1 rectangle at 52% starting       7.1
+                                            utilization
+Routing layers                              Signals on M1 to M7, M8 and M9 for    8.1
+                                            power
+Static IR drop                              At most 3% per rail, with 2.0 mW      8.1
+                                            for each 256x128 macro, 1.2 mW for
+                                            each 256x64 and 1.0 mW for each
+                                            two-clock macro
+Throughput, line_cycles                     At most 38 cclk cycles a line         6.1
+Commit latency, commit_cycles               At most 150 cclk cycles               6.3
+==========================================  ====================================  =========
+
+line_cycles is the mean time between 64-byte writes with 256-byte TLPs, which
+gives about 1.9 GB/s. commit_cycles is the largest time from the acceptance of
+a MAC beat to the report of its TLP, counted in cclk cycles.
+
+
+3. Clocks and Modes
+===================
+
+3.1 Clocks
+----------
+
+The three clocks are asynchronous to each other. Each has its own reset pin
+and is constrained as follows:
+
+=====  =========  ==========  ===========  ===========  =====================================
+Clock  Frequency  SDC period  Setup        Hold         Source
+                              uncertainty  uncertainty
+=====  =========  ==========  ===========  ===========  =====================================
+cclk   1.125 GHz  888 ps      27 ps        8 ps         I/O die clock tree, synchronous with
+                                                        the mesh stop
+lclk   1.0 GHz    1000 ps     30 ps        8 ps         Root port controller
+hclk   250 MHz    4000 ps     120 ps       8 ps         Fabric clock of the AHB-Lite bus
+=====  =========  ==========  ===========  ===========  =====================================
+
+The cclk period of 888.9 ps is rounded down to 888 ps in the SDC, and the
+setup uncertainty is 3% of each period.
+
+3.2 Modes
+---------
+
+The block has two modes, each with its own SDC file arranged by clock and
+interface:
+
+=====  ===============================================================================
+Mode   Setting
+=====  ===============================================================================
+func   Mission mode with the clocks of section 3.1 and the port budgets of section 3.3
+shift  Scan shift at 200 MHz (5.0 ns) on all three clock pins, 150 ps setup
+       uncertainty, scan_en held at 1 by case analysis, 2.0 ns input and output
+       delay on every port
+=====  ===============================================================================
+
+Clock gating is used throughout. Every clock gate is an ICG whose scan enable
+is scan_en.
+
+3.3 Port Budgets
+----------------
+
+Every port budget counts from the mean clock arrival at the port registers
+rather than from the clock pin, because the mesh stop is clocked with matched
+insertion. The same reference is used on every edge, and the port registers
+stay at nominal insertion. What is left inside the block is the period less
+the external delay and the setup uncertainty. For an output it covers
+clock-to-output, buffer and wire, and for an input it covers wire, buffer and
+setup.
+
+=====  ======  =====  ===========  ==========  ========================  ====  =====
+Edge   Ports   Clock  Period (ps)  Delay (ps)  Inside the block (ps)     Pins  Load
+=====  ======  =====  ===========  ==========  ========================  ====  =====
+West   rp\_    lclk   1000         450         1000 - 450 - 30 = 520     262   4 fF
+East   mesh\_  cclk   888          578         888 - 578 - 27 = 283      338   8 fF
+North  ahb\_   hclk   4000         1800        4000 - 1800 - 120 = 2080  91    4 fF
+=====  ======  =====  ===========  ==========  ========================  ====  =====
+
+Inputs are driven by BUFx2_ASAP7_75t_R. The east load is a channel wire to the
+mesh stop. Every output is driven directly by a flop, and the east port
+registers are placed within 20 um of the east edge.
+
+3.4 Crossings
+-------------
+
+Data crosses between clocks through a Gray-pointer FIFO, and events through
+pulse synchronizers (toggle, two flops, edge detect) with held data qualified
+by the synchronized toggle. The crossings are as follows:
+
+=============  ===========================================  ====================================
+Direction      Signal                                       Scheme
+=============  ===========================================  ====================================
+lclk to cclk   Crossing-buffer write pointer                Gray pointer, two-flop synchronizer
+cclk to lclk   Crossing-buffer free pointer                 Gray pointer, one entry a cycle
+cclk to lclk   Reports with their commit bits               Gray-pointer FIFO in flops
+cclk to lclk   Admission tokens                             Pulse synchronizer
+hclk to cclk   Register request, held address and data      Pulse synchronizer, qualified data
+cclk to hclk   Acknowledge, held read data                  Pulse synchronizer, qualified data
+cclk to hclk   Interrupt                                    Two-flop synchronizer
+each pair      Link request and acknowledge                 Two-flop synchronizer
+pin to domain  Reset                                        Three-flop reset synchronizer
+=============  ===========================================  ====================================
+
+Every crossing path has a set_max_delay -ignore_clock_latency of at most
+0.889 ns and a set_false_path -hold. No clock group is declared.
+
+
+4. Resets
+=========
+
+Each clock has an active-low reset pin, synchronized in its own domain by
+rkb_reset_sync. All flops use synchronous reset, because no ASAP7 scan flop has
+an asynchronous reset. Each pair of domains joined by crossings, lclk with
+cclk and hclk with cclk, runs a reset handshake in rkb_link. A domain in reset
+holds its side of every crossing to its partner idle, and the partner flushes
+its own side and reloads its edge-detect references and pointer copies from
+the synchronized values. The handshake, what a reset of each domain alone does,
+and the minimum reset length are given in the Interface Specification,
+section 12.
+
+
+5. Memories
+===========
+
+5.1 Macros
+----------
+
+The block holds 10 + 3 x ENGINES macros, 19 with three engines, in the groups
+below.
+
+===============  ==================  =======  ============  =============================================
+Group            Macro               Count    Size (um)     Organization
+===============  ==================  =======  ============  =============================================
+XB0 to XB3       fakeregfile_128x64  4        8.36 x 33.6   128 beats x 256 bits, written on lclk and
+                                                            read on cclk
+TC0, TC1         fakeram_256x64      2        16.72 x 42.0  One direct-mapped table of 256 x 128 bits,
+                                                            TC0 bits [63:0], TC1 bits [127:64]
+HB0 to HB3       fakeram_256x128     4        16.72 x 84.0  256 lines x 512 bits, bank j holds block j
+KSe.0 to KSe.2   fakeram_256x128     3 per    16.72 x 84.0  Round keys of engine e (section 5.2)
+                                     engine
+===============  ==================  =======  ============  =============================================
+
+The macro area is 4 x 280.9 + 2 x 702.2 + 13 x 1404.5 = 20,786 um2 with three
+engines. The table cache and key stores hold random data after power-up, so
+every valid bit is kept in flops, and a sweep writes zero to the table cache
+after each cclk reset.
+
+5.2 Key Store
+-------------
+
+Each engine has its own key store of three macros, all written alike by every
+key load. The rows are used as follows:
+
+======  ===============  ==============================================
+Macro   Rows             Contents
+======  ===============  ==============================================
+KSe.0   16 ks + r        GCM round key r of key set ks, r = 0 to 14
+KSe.0   16 ks + 15       Hash subkey H of key set ks
+KSe.1   11 d + r         Data-key (K1) round key r of domain d, r = 0 to 10
+KSe.1   176 + ks         Copy of the GCM round-0 key of key set ks
+KSe.1   192 + d          Copy of the K2 round-0 key of domain d
+KSe.2   11 d + r         Tweak-key (K2) round key r of domain d, r = 0 to 10
+KSe.2   176 + d          Copy of the K1 round-0 key of domain d
+KSe.2   192 + ks         Copy of the hash subkey H of key set ks
+======  ===============  ==============================================
+
+Rows 208 to 255 of KSe.1 and KSe.2 are not used.
+
+5.3 Read Timing
+---------------
+
+The macro views give 218 ps from the clock to read data. The views are typical
+only, so every figure that rests on them is an estimate, and sign-off derates
+them by 10%.
+
+
+6. Throughput and Commit Latency
+================================
+
+6.1 Engine Throughput
+---------------------
+
+A 256-byte TLP needs 17 AES-256 blocks, which are 16 counter blocks and the tag
+mask E(K, J0). It also needs 20 AES-128 blocks, which are four tweaks and 16
+data blocks. A block holds its slot for 2 x rounds cycles, so one TLP takes
+17 x 28 + 20 x 20 = 876 slot cycles. ENGINES engines give 2 x ENGINES slot
+cycles a cycle, and a TLP has four lines, so a line takes 876 / (8 x ENGINES)
+cycles.
+
+=======  ===================  =============  ==============
+ENGINES  Engine cycles/line   GHASH cycles   Cycles a line
+                              a line
+=======  ===================  =============  ==============
+2        54.75                36             54.75, misses
+3        36.5                 36             36.5
+4        27.4                 36             36
+=======  ===================  =============  ==============
+
+With three engines a line takes 36.5 cycles against the target of 38, a
+margin of 1.5 cycles. A load bubble of one cycle a block would give
+913 / 24 = 38.04 cycles, which misses, so the design allows none. The
+hash-subkey job runs once for each key load, not for each TLP.
+
+6.2 GHASH
+---------
+
+GHASH takes 18 blocks for a 256-byte TLP (the header, 16 ciphertext blocks and
+the length block), at 8 cycles a block. That is 144 cycles a TLP, or 36 a line,
+which bounds the line time with four engines.
+
+6.3 Commit Latency
+------------------
+
+GHASH runs on the ciphertext, so the decision needs neither the keystream nor
+the plaintext. With the root port sending the ten beats of a 256-byte TLP in
+consecutive lclk cycles, the MAC beat is accepted 9 lclk cycles, about 10 cclk
+cycles, after the header beat. The time from the MAC beat to the report is
+budgeted as follows:
+
+=============================================  ===========
+Step                                           cclk cycles
+=============================================  ===========
+Header crossing to cclk                        6
+Parse and hash-subkey fetch                    3
+GHASH, 18 blocks x 8                           144
+Tag compare and decision                       1
+Report crossing to lclk                        4
+Less the header-to-MAC arrival time            -10
+Total, against the limit of 150                148
+=============================================  ===========
+
+Gaps between beats only shorten this time. The budget holds only if GHASH is
+idle when the header is parsed, which admission ensures (section 6.4). The
+tag-mask job has priority in the pool and the hash-subkey fetch has priority
+over key-store writes, so neither a key load nor a busy pool adds to it.
+
+6.4 Admission Token
+-------------------
+
+Ingress accepts a header beat only against a token from cclk. The token is
+granted when GHASH has no more cycles left on its current TLP than the time
+from the grant to the parse of the next header:
+
+=============================================  ===========
+Step                                           cclk cycles
+=============================================  ===========
+Token crossing to lclk                         4.4
+Header beat accepted, one lclk cycle           1.1
+Header crossing to cclk                        6
+Parse                                          3
+Total, rounded up to the token lead            14.5, 15
+=============================================  ===========
+
+GHASH therefore starts the next TLP as it finishes the current one, and runs
+at its 144 cycles a TLP. The grant also needs room for four lines in the hold
+buffer and a free TLP record.
+
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The outline is a 1.6:1 rectangle, wide in x, at 52% starting utilization,
+which is the standard-cell area of the scan netlist plus the macro area over
+the core area. The core is therefore
+
+   W = sqrt(1.6 x (A_cells + 20,786 um2) / 0.52), H = W / 1.6.
+
+With the 8,000 um2 of standard cells assumed for planning, the core is about
+298 x 186 um. The outline is fixed at RTL freeze from the measured cell area
+(section 11).
+
+7.2 Regions
+-----------
+
+The regions follow the data flow from west to east, as follows:
+
+=============  ==========  ===================================================================
+Region         x (um)      Contents
+=============  ==========  ===================================================================
+Ingress        0 to 36     West pins, lclk logic, XB0 to XB3 in one column with pins west,
+                           crossing-buffer read capture registers
+Front end      36 to 84    Parse, stream table, GHASH, decrypt, ownership. TC0 and TC1
+                           stacked on the south edge facing the ownership logic. AHB slave
+                           and register crossing at the north edge.
+Hold buffer    84 to 136   HB0 to HB3 in two columns of two facing a central channel with
+                           the hold controller and XTS input staging
+Engines        136 to 272  One tile of 45 um for each engine, with a column of two key-store
+                           macros and a column of one, both facing the engine's channel
+Egress         272 to 298  XTS output whitening, line assembly, credit counter, mesh output
+                           registers within 20 um of the east edge
+=============  ==========  ===================================================================
+
+7.3 Macro Placement
+-------------------
+
+Macros stand in columns of two 84-um slots. Two stacked 256x128 macros take
+168 um of the 186-um core height, which leaves 18 um for halos and the
+channels at the top and bottom. Each macro has its pins on one long edge, so
+it is placed in orientation N (pins west) or MY (pins east), facing the logic
+channel it serves, and in no other orientation. A hold-buffer channel is
+52 - 2 x 16.72 = 18.6 um wide, and an engine channel 45.3 - 2 x 16.72 = 11.9 um.
+
+7.4 Pins
+--------
+
+Ports are grouped by edge with the prefix of their group. The pins are
+placed as follows:
+
+=====  ==========================================  ====  ===========  =========
+Edge   Signals                                     Pins  Length (um)  Pitch (um)
+=====  ==========================================  ====  ===========  =========
+West   rp\_ ports, lclk and lclk_rst_n at the      264   186          0.70
+       middle
+East   mesh\_ ports                                338   186          0.55
+North  ahb\_ ports, hclk and hclk_rst_n beside     93    298          3.2
+       them
+South  scan\_ ports, cclk and cclk_rst_n at the    23    298          13
+       middle
+=====  ==========================================  ====  ===========  =========
+
+cclk enters at the middle of the south edge, the point nearest to every cclk
+sink.
+
+
+8. Power Grid and Clock Tree
+============================
+
+8.1 Power Grid
+--------------
+
+The grid has M1 and M2 rails, M5 and M6 straps and M8 and M9 straps, with the
+supply pins of the block on M9. The M5 straps run over the macros and reach
+their M4 supply pins. Signals route on M2 to M7, because M1 carries the rails.
+The static IR drop must stay within 3% of the supply on each rail, 18.9 mV at
+0.63 V. With three engines the macros draw 13 x 2.0 + 2 x 1.2 + 4 x 1.0 = 32.4
+mW, and the standard-cell power is taken from the activity of the workload run.
+
+8.2 cclk Tree
+-------------
+
+cclk insertion must be at most 350 ps, and skew at most 80 ps among flops that
+are not deliberately offset. The far north-east and north-west sinks lie about
+149 + 186 = 335 um from the pin, which costs about 400 ps with standard RVT
+buffers and the stock clock-wire estimate. The tree therefore uses LVT clock
+buffers and runs its trunk and top levels on M6 and M7 under a wide non-default
+rule, for a nominal insertion of about 250 to 300 ps. The lclk and hclk trees
+are small, carry no offsets and meet their own budgets at the ports.
+
+8.3 Skew Schedule
+-----------------
+
+Skew is taken only where a path leaves a macro late. The round loop gains
+nothing from skew overall, because time lent to one stage of the loop is taken
+from the other, so the engines and key stores stay at nominal insertion. The
+port registers also stay at nominal, because the port budgets count from the
+mean arrival. The hold-buffer and table-cache reads spend 218 ps in the macro
+of the 861 ps that a cclk cycle leaves after uncertainty, and then cross 100 to
+150 um of a floorplan dominated by macros into the engine input multiplexers
+and the ownership compare. The first schedule is as follows:
+
+==========================  ==========  =====================================  ==============================
+Group                       Offset      Path                                   Reason
+==========================  ==========  =====================================  ==============================
+HB0 to HB3 clock pins       -100 ps     Read data to engine input and XTS      218 ps in the macro and a long
+                                        staging registers                      route to three engines
+TC0, TC1 clock pins         -100 ps     Read data to the ownership compare     218 ps in the macro
+Registers driving HB and    0           Address, data and enables into the     Placed beside the macro pins to
+TC inputs                               macros                                 absorb the lost 100 ps
+Every other flop and macro  0
+==========================  ==========  =====================================  ==============================
+
+Every offset stays within 120 ps of nominal insertion. Each offset returns as
+hold at the FF corner on the paths it launches, and hold buffers are capped at
+10% of standard-cell area. The tree is built for the registers first, and the
+macro clock pins are then attached at the tap that gives their offset. A
+script of the project compares the routed arrivals with the schedule.
+
+
+9. Scan
+=======
+
+The block has full scan with SDFH flops, which have only a QN output, so the
+chains invert. The chains are stitched by location after global placement:
+eight cclk chains, one lclk chain and one hclk chain. No chain mixes clocks,
+and none ends on the first stage of a synchronizer. Clock gates are enabled
+by scan_en in shift. The scan ports stand in the RTL with their outputs tied
+low and are connected at scan insertion. The SRAM macros are not in the
+chains.
+
+
+10. Protocol Models
+===================
+
+The ordering and replay rules are checked by two Murphi models, run by make
+model outside CI. model/ide_messages.m covers the messages between firmware,
+the decision pipeline and the mesh stop: key loads, table writes, reports,
+credits and resets of one domain. model/ide_pipeline.m follows the decision
+pipeline cycle by cycle with the stream table, the key valid bits and the last
+committed counts. Their findings, the choices made in writing them and what
+each leaves out are recorded in this section once they have run.
+
+
+11. Size
+========
+
+ENGINES = 3 is planned. Two engines miss the throughput target (section 6.1)
+and their outline is too short for a column of two 84-um macros, so 2 is not
+a candidate. Four engines are accepted only with the regions of section 7.2
+recomputed. The bench does not override the parameter, so its value in the RTL
+is the design.
+
+The trial synthesis figures are recorded in this section when measured. None
+has been measured yet.
+
+===========================  =====================  =================
+Item                         Planned                Trial synthesis
+===========================  =====================  =================
+ENGINES                      3                      Not yet measured
+Standard cells               About 50,000           Not yet measured
+Standard-cell area           8,000 um2 (assumed)    Not yet measured
+Macros                       19, 20,786 um2         Not yet measured
+Core                         298 x 186 um           Not yet measured
+===========================  =====================  =================
+
+
+12. Risks
+=========
+
+The main risks and their margins are as follows:
+
+==========================================  ===============================================================
+Risk                                        Margin and action
+==========================================  ===============================================================
+Round loop at the SS corner                 Must close with SLVT at most 32% of cells. It gains nothing
+                                            from skew.
+East port                                   283 ps inside the block for 338 pins at a 0.55-um pitch, with
+                                            the registers within 20 um of the edge
+Commit latency                              Two cycles of margin, which holds only with GHASH idle at
+                                            parse and the hash-subkey fetch never blocked
+Engine schedule                             1.5 cycles a line, only if no block waits for a key-store port
+                                            (CNT_SLOT_WAIT stays 0)
+Hold-buffer reads                           Cross 100 to 150 um into three engines. The offsets of section
+                                            8.3 help them and return as hold at the FF corner.
+Hold buffers                                At most 10% of standard-cell area at both corners
+cclk insertion                              250 to 300 ps planned against 350 ps, with LVT buffers and an
+                                            M6 and M7 trunk
+SRAM views                                  Typical only, so read-path figures are estimates derated by 10%
+==========================================  ===============================================================
