@@ -632,7 +632,7 @@ lclk alone     Ingress is cleared. Reports not yet given are lost, and no TLP ac
                discarded without a log entry or count, and committed lines still leave.
                After the reset rp_done_valid is 0 and the first TLP accepted is reported
                normally.
-hclk alone     The AHB slave returns to idle with ahb_hreadyout high. A write in flight
+hclk alone     The AHB slave returns to idle with ahb_hreadyout low. A write in flight
                takes effect either entirely or not at all, and a read in flight is lost.
                Keys, tables, registers and counters in cclk are unchanged.
 =============  =============================================================================
@@ -656,15 +656,19 @@ rp_done_valid       lclk in reset                           0, with rp_done_comm
 mesh_req_valid      cclk in reset                           0, with mesh_req_last 0
 mesh_credit_return  mesh_active low                         Ignored
 mesh_active                                                 0
-ahb_hreadyout       cclk in reset, or the hclk and cclk     1
-                    link down. A transfer is held in its
-                    data phase until the link is up.
+ahb_hreadyout       hclk or cclk in reset, or the hclk and  0
+                    cclk link down. A transfer is held in
+                    its address phase until the link is
+                    up.
 ahb_hresp                                                   0
 ahb_irq                                                     0
 ==================  ======================================  ==============================
 
-During an hclk reset ahb_hreadyout is 1, so that the bus does not stall, and
-the slave takes no transfer, so a transfer addressed to it then has no effect.
+During an hclk reset, and until the link to cclk is up after it, ahb_hreadyout
+is 0, so a transfer issued in the first cycle after the reset is held in its
+address phase and then takes effect. Note that this departs from the usual
+AHB-Lite reset value of 1, because no port may accept a transfer while the
+logic behind it is in reset.
 mesh_req_addr, mesh_req_data, mesh_req_parity and ahb_hrdata are not reset and
 carry no meaning until first used.
 

@@ -44,9 +44,11 @@ module rkb_ahb (
   assign req_pulse = (state == S_DATA) & link_up;
 
   always_ff @(posedge clk) begin
+    // Low in reset, unlike the usual AHB-Lite reset value: no transfer may be
+    // taken while the slave or its cclk partner is in reset.
     if (rst) begin
       state         <= S_IDLE;
-      ahb_hreadyout <= 1'b1;
+      ahb_hreadyout <= 1'b0;
       ahb_hresp     <= 1'b0;
       ahb_hrdata    <= 32'd0;
     end

@@ -1,0 +1,44 @@
+# ============================================================================
+# rkb.toml -- sign-off configuration of the rkb level
+# ============================================================================
+
+include = "signoff/rkb.limits.toml"
+design  = "design.json"
+patience = 4
+
+# ----------------------------------------------------------------------------
+# Built views
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/rkb/results/asap7/sepiolite_rkb/base/1_2_yosys.v"
+odb   = "build/rkb/results/asap7/sepiolite_rkb/base/6_final.odb"
+gds   = "build/rkb/results/asap7/sepiolite_rkb/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
