@@ -450,14 +450,20 @@ Offset             Name                Access  Fields
 0x104 to 0x128     CNT_REASON1 to 10   RO      Discards with reason r, at 0x100 + 4r
 0x140              CNT_COMMIT          RO      TLPs committed
 0x144              CNT_LINES           RO      Lines sent on the mesh port
+0x148              CNT_SLOT_EMPTY      RO      Cycles in which an engine slot ended its last round
+                                               with work queued but no next block that had
+                                               arrived at least three cycles before
 0x14C              CNT_SLOT_WAIT       RO      Cycles in which an engine slot ended its last round
-                                               with work queued but no next block ready
+                                               with a next block of three or more cycles' standing
+                                               still waiting for its round-0 key
 0x200 to 0x27C     RMAP0 to 31         RW      Requester map entry i at 0x200 + 4i: [31] valid,
                                                [19:16] domain, [15:0] requester ID
 =================  ==================  ======  ================================================
 
-The counters are 32 bits wide and wrap. CNT_SLOT_WAIT stays 0 in sustained
-traffic when the engine schedule works as designed.
+The counters are 32 bits wide and wrap. CNT_SLOT_WAIT counts waits for a
+key-store port and stays 0 in sustained traffic, because every round-0 key has
+a copy on a macro that is idle in that cycle. CNT_SLOT_EMPTY counts slots left
+without work by the sources, which costs throughput but is no port conflict.
 
 10.3 Status and Interrupts
 --------------------------

@@ -319,6 +319,20 @@ module rkb_engine (
     end
   end
 
+  // Age of a waiting next block. A block that arrived in the last two cycles
+  // cannot have its key yet, so only an older one that still lacks it counts
+  // as a wait for a key-store port.
+  logic [1:0] next_age [2];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (rst | next_write[s])
+        next_age[s] <= 2'd0;
+      else if (next_age[s] != 2'd3)
+        next_age[s] <= next_age[s] + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       if (rst) begin
@@ -553,7 +567,7 @@ module rkb_engine (
   // ==========================================================================
 
   assign idle       = ~stage1_valid & ~stage2_valid & ~|next_valid & ~result_valid;
-  assign wait_fetch = result_clock & next_valid[phase] & ~next_whitened[phase];
-  assign wait_empty = result_clock & ~next_valid[phase];
+  assign wait_fetch = result_clock & next_valid[phase] & ~next_whitened[phase] & (next_age[phase] == 2'd3);
+  assign wait_empty = result_clock & ~(next_valid[phase] & (next_whitened[phase] | (next_age[phase] == 2'd3)));
 
 endmodule

@@ -16,6 +16,7 @@ module rkb_log (
   input  logic [51:6] decide_line,
   input  logic        line_sent,
   input  logic        slot_wait,
+  input  logic        slot_empty_wait,
 
   input  logic        pop,
   input  logic [9:0]  read_addr,
@@ -25,7 +26,7 @@ module rkb_log (
 );
 
   localparam int ENTRY_BITS = 70;
-  localparam int COUNTERS   = 13;
+  localparam int COUNTERS   = 14;
 
   logic [ENTRY_BITS-1:0] entry [16];
   logic [3:0]            head;
@@ -100,6 +101,7 @@ module rkb_log (
     counter_event[10] = decide_valid & decide_commit;
     counter_event[11] = line_sent;
     counter_event[12] = slot_wait;
+    counter_event[13] = slot_empty_wait;
   end
 
   for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
@@ -136,6 +138,7 @@ module rkb_log (
       10'h08C: read_data = {18'd0, oldest[69:56]};
       10'h140: read_data = counter[10];
       10'h144: read_data = counter[11];
+      10'h148: read_data = counter[13];
       10'h14C: read_data = counter[12];
       default: begin
         for (int r = 1; r <= 10; r++) begin

@@ -66,7 +66,8 @@ module rkb_pool #(
 
   // status
   output logic                   idle,
-  output logic                   slot_wait
+  output logic                   slot_wait,
+  output logic                   slot_empty_wait
 );
 
   localparam int SLOTS       = 2 * ENGINES;
@@ -388,10 +389,14 @@ module rkb_pool #(
   assign idle        = ~staged_valid & (&engine_idle);
 
   always_ff @(posedge clk) begin
-    if (rst)
-      slot_wait <= 1'b0;
-    else
-      slot_wait <= (|engine_wait_fetch) | ((|engine_wait_empty) & work_queued);
+    if (rst) begin
+      slot_wait       <= 1'b0;
+      slot_empty_wait <= 1'b0;
+    end
+    else begin
+      slot_wait       <= |engine_wait_fetch;
+      slot_empty_wait <= (|engine_wait_empty) & work_queued;
+    end
   end
 
 endmodule

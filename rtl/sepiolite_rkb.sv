@@ -252,6 +252,7 @@ module sepiolite_rkb #(
   logic [ENGINES*6-1:0]   res_tag;
   logic [ENGINES*128-1:0] res_data;
   logic                   slot_wait;
+  logic                   slot_empty_wait;
   logic                   merged_valid;
   logic [2:0]             merged_kind;
   logic [5:0]             merged_tag;
@@ -753,7 +754,8 @@ module sepiolite_rkb #(
     .res_tag       (res_tag),
     .res_data      (res_data),
     .idle          (),
-    .slot_wait     (slot_wait)
+    .slot_wait       (slot_wait),
+    .slot_empty_wait (slot_empty_wait)
   );
 
   rkb_result_merge #(
@@ -896,6 +898,7 @@ module sepiolite_rkb #(
     .decide_line      (decide_line),
     .line_sent        (sent_valid),
     .slot_wait        (slot_wait),
+    .slot_empty_wait  (slot_empty_wait),
     .pop              (log_pop),
     .read_addr        (log_addr),
     .read_data        (log_rdata),
