@@ -5,9 +5,11 @@ Sepiolite-RKB Design Review
 The plan was reviewed against the requirements before any design work. Each
 case below was worked through the plan step by step and showed a fault. Cases
 R1 to R12 come from the first review and S1 to S4 from a second review of the
-revised plan. Every fix was taken into the design before its RTL was written,
-and the Design Specification and the Interface Specification describe the
-design with the fixes in place.
+revised plan. Every fix was taken into the design before its RTL was written.
+Cases P1 to P3 are counterexamples that the protocol models found in the key
+fences (Design Specification, section 10), and they are fixed in the design as
+well. The Design Specification and the Interface Specification describe the
+design with every fix in place.
 
 
 1. Findings
@@ -35,7 +37,7 @@ their test argument. Runs marked as later have not been run yet.
      - The root port's 64-bit count travels in the header beat. The slice
        discards a count that is not above the last committed count of its key
        set (STALE_COUNT).
-     - test=workload (striped counts on every stream), test=discards
+     - test=workload (striped counts on every stream), test=discard
        (replayed and stale counts)
    * - R2
      - A GCM key load writes KSe.0 for 15 cycles. A TLP parsed in the first of
@@ -45,8 +47,8 @@ their test argument. Runs marked as later have not been run yet.
      - The hash subkey and every round-0 key are stored twice, in two
        macros. Key-store writes use idle cycles of the target macro, and the
        hash-subkey fetch has priority over them.
-     - test=rekey (loads under traffic, commit_cycles at most 150),
-       test=workload
+     - test=workload (key loads under traffic, commit_cycles at most 150),
+       test=rekey
    * - R3
      - Ownership changes are not fenced. Lines of a domain-3 TLP wait for
        credits while firmware moves the page to domain 5, then write it under
@@ -56,24 +58,26 @@ their test argument. Runs marked as later have not been run yet.
      - Table and requester map writes apply to TLPs parsed after them, and
        STATUS.drain_pending clears once the older TLPs are gone. TC_CMD is held
        until the sweep ends.
-     - test=tables (owner rewritten while lines wait), test=resets (table
-       write in the first cycle after reset), model/ide_messages.m
+     - test=table (owner rewritten while lines wait, table write in the
+       first cycle after a cclk reset), model/ide_messages.m
    * - R4
      - A 256-byte write at 0x1020 passes the length and page checks but spans
        five lines, two of them partial, and would commit shifted data.
      - Medium
      - An address not aligned to 64 bytes, or byte enables not all ones, is
        MALFORMED.
-     - test=discards
+     - test=discard
    * - R5
      - With both slots of an engine on AES-256, KSe.0 is read every cycle and
        each next block waits a cycle for its round-0 key, giving 913 / 24 =
-       38.04 cycles a line against 38. A token granted at 10 GHASH cycles left also arrives 4.5 cycles
-       late.
+       38.04 cycles a line against 38. A token granted at 10 GHASH cycles left
+       also arrives 4.5 cycles late.
      - Medium
      - Round-0 keys and hash subkeys have copies in rows 176 to 255 of another
-       macro, fetched during the previous block. The token is granted at 15
-       GHASH cycles left, the token-to-parse latency.
+       macro, fetched during the previous block. The token lead is set below
+       the grant-to-GHASH-start latency measured on the RTL, at 7 GHASH cycles
+       left, so that a header does not wait for GHASH. GHASH then idles about
+       3 cycles a TLP, and the line time stays within 38.
      - test=workload (line_cycles at most 38, CNT_SLOT_WAIT 0)
    * - R6
      - A commit at cycle t and a discard at t+1 toggle a pulse synchronizer
@@ -83,8 +87,8 @@ their test argument. Runs marked as later have not been run yet.
      - High
      - Reports cross in a Gray-pointer FIFO of commit bits, as deep as the
        most TLPs undecided at once.
-     - test=decisions (back-to-back decisions), test=resets (cclk reset with
-       several undecided TLPs)
+     - test=backtoback (back-to-back decisions), test=reset_alone (cclk reset
+       with several undecided TLPs)
    * - R7
      - The decryption cursor skips a discarded TLP and moves the free pointer
        from 6 to 16 in one edge. Four Gray bits change, lclk can capture 31,
@@ -92,7 +96,7 @@ their test argument. Runs marked as later have not been run yet.
      - High
      - The free pointer published to lclk advances by at most one entry a
        cycle.
-     - test=discards (discards while decryption lags, following TLPs
+     - test=backtoback (discards while decryption lags, following TLPs
        checked)
    * - R8
      - After an odd number of AHB accesses, an hclk reset alone clears the
@@ -102,9 +106,9 @@ their test argument. Runs marked as later have not been run yet.
      - Each pair of domains runs a link handshake, and receivers reload their
        references and pointer copies while the link is down. The minimum
        reset length covers the handshake.
-     - test=resets (each reset alone after odd and even counts),
-       test=reset_sweep (minimum length, each cycle of a transfer),
-       model/ide_messages.m
+     - test=reset_alone (each reset alone after odd and even counts),
+       test=reset_min (minimum length, alone and together), test=reset_sweep
+       (each cycle of a transfer)
    * - R9
      - A new domain-5 key is loaded while domain-5 lines wait for credits, and
        a block half through its rounds finishes with the new round keys. A GCM
@@ -147,7 +151,7 @@ their test argument. Runs marked as later have not been run yet.
      - The two macros form one direct-mapped 256 x 128 table with an owned
        bit for each page. A write to a page whose owned bit is clear is
        NOT_OWNED.
-     - test=tables
+     - test=table, test=discard
    * - S2
      - A key-set load that waits only for TLPs still to be decrypted starts
        while a decrypted but undecided TLP with count 1,000,000 waits. That TLP
@@ -168,7 +172,7 @@ their test argument. Runs marked as later have not been run yet.
        credits count only while it is high. While it is low the mesh stop
        drops a half-received write and returns nothing, and once it is high
        it returns each free entry once.
-     - test=credits, test=resets
+     - test=credit, test=reset_alone
    * - S4
      - Lines can be committed for a domain with no valid XTS key. The key
        stores hold random data after power-up and a previous tenant's key
@@ -178,4 +182,30 @@ their test argument. Runs marked as later have not been run yet.
      - Each domain key has a valid bit in flops, cleared by reset and from the
        start of a load until every copy is written. TLPs of such a domain are
        discarded as NO_DOMAIN_KEY and logged.
-     - test=rekey, test=resets, test=discards
+     - test=rekey, test=reset_alone, test=discard
+   * - P1
+     - A header reads a key set as valid in the cycle in which a KEY_CMD
+       clears it. The TLP is in no record yet, so a fence that looks only at
+       the records lets the key-store writes start while its hash-subkey
+       fetch, tag mask and counter blocks still use the set.
+     - High
+     - A TLP in the parse stages counts as a user of the key set and domain
+       key that it read as valid, and of the table values it read for
+       drain_pending.
+     - model/ide_pipeline.m, test=rekey
+   * - P2
+     - A TLP discarded in the cycle in which its counter blocks are issued
+       frees its record while a block is in the pool, and the late result
+       reaches the record of a newer TLP.
+     - High
+     - A discarded TLP keeps its record, and counts as a key user, until none
+       of its blocks is in the pool.
+     - model/ide_pipeline.m, test=rekey
+   * - P3
+     - A key-set load clears the last committed count at its start. A
+       replayed TLP then commits, and a commit under the old key after the
+       clear makes the new key's counts stale.
+     - High
+     - The count is cleared at the end of the load, after every user of the
+       old key has gone.
+     - model/ide_pipeline.m, test=rekey

@@ -155,7 +155,8 @@ eop on beat N+1                    Normal
 eop on an earlier beat             The TLP ends on that beat and is MALFORMED. rp_tlp_ready
                                    is low for up to N+1 cycles while ingress completes the
                                    TLP in the crossing buffer. A header beat with eop
-                                   set is such a case.
+                                   set is such a case, and that beat is both the
+                                   header beat and the MAC beat of its TLP.
 beat N+1 without eop               The TLP is MALFORMED. The beats after it, up to and
                                    including the next eop, are accepted and dropped.
 beat with sop low, no TLP open     Accepted and dropped, with no report.
@@ -184,18 +185,19 @@ Specification, section 2.
 ============
 
 Ingress accepts a header beat only while it holds an admission token and the
-crossing buffer has room for a TLP of the largest size. Payload and MAC beats
-of an open TLP need neither, because the room was reserved with its header
-beat. While no TLP is open, rp_tlp_ready is low until both hold, and the root
-port keeps its header beat offered.
+crossing buffer has at least 12 free entries, where the largest TLP takes 10.
+Payload and MAC beats of an open TLP need neither, because the room was
+reserved with its header beat. While no TLP is open, rp_tlp_ready is low until
+both hold, and the root port keeps its header beat offered.
 
 Tokens are granted by the cclk domain one at a time. A token is granted when
 all of the following hold:
 
-* GHASH has at most 15 cycles left on its current TLP, or it is idle and no
-  parsed TLP waits for it.
+* GHASH has at most 7 cycles left on its current TLP or is idle, and no
+  parsed TLP waits to start GHASH.
 * The hold buffer has room for four lines and a free TLP record.
-* No token is outstanding, that is granted but not yet used by a header beat.
+* No token is outstanding, that is granted but with its header beat not yet
+  read in the cclk domain.
 * The lclk and cclk domains are out of reset, their link is up (section
   12.2), and the table-cache sweep after a cclk reset has ended.
 
@@ -346,6 +348,10 @@ The rules that follow from the decision are these:
   firmware clears the flag through STREAM_ENABLE.
 * A TLP that is MALFORMED by its header fields or has NO_KEY skips GHASH and
   decryption and is decided as soon as it is the oldest undecided TLP.
+* Only a TLP that passes every parse check is decrypted. For a TLP with a
+  parse reason from UNMAPPED to NO_DOMAIN_KEY the tag is still computed and
+  compared, so a tag failure takes priority over that reason, as the table
+  gives, and marks the stream insecure.
 * Every discard writes one log entry (section 10.6), increments CNT_REASON of
   its code and sets IRQ_STATUS.discard. The discards caused by a reset
   (section 12.3) are the exception. A discarded TLP sends no line.
@@ -370,7 +376,10 @@ word w as bits [32w+31:32w]. A domain key is laid out as in section 6. The load
 takes KEY_DATA as it stands when KEY_CMD is written, and proceeds as follows:
 
 1. STATUS.key_busy is set and the valid bit of the target is cleared. TLPs
-   parsed from then on are discarded with NO_KEY or NO_DOMAIN_KEY.
+   parsed from then on are discarded with NO_KEY or NO_DOMAIN_KEY. A TLP
+   whose header read the valid bit as set counts as parsed before the
+   command, even when that read falls in the cycle in which the bit is
+   cleared.
 2. The load waits until no TLP parsed before the command uses the target. For a
    GCM key set, every such TLP must be decided and fully decrypted, or
    discarded. For a domain key, every line of such TLPs must have been sent or
@@ -412,9 +421,10 @@ map reads 0 and ignores writes.
 Every register lives in the cclk domain. The slave holds ahb_hreadyout low in
 the data phase while the access crosses to cclk and back, so each access has
 wait states. Their number is not fixed, and software must not rely on it. Read
-data is on ahb_hrdata in the cycle in which ahb_hreadyout rises. ahb_irq is
-high while a bit is set in both IRQ_STATUS and IRQ_ENABLE, and it follows a
-change after a few hclk cycles.
+data is on ahb_hrdata in the cycle in which ahb_hreadyout rises.
+ahb_hreadyout is also low during an hclk reset and while the link to cclk is
+down (section 12.4). ahb_irq is high while a bit is set in both IRQ_STATUS and
+IRQ_ENABLE, and it follows a change after a few hclk cycles.
 
 10.2 Register Map
 -----------------
@@ -451,8 +461,8 @@ Offset             Name                Access  Fields
 0x140              CNT_COMMIT          RO      TLPs committed
 0x144              CNT_LINES           RO      Lines sent on the mesh port
 0x148              CNT_SLOT_EMPTY      RO      Cycles in which an engine slot ended its last round
-                                               with work queued but no next block that had
-                                               arrived at least three cycles before
+                                               with work queued but no next block that was
+                                               ready or had arrived at least three cycles before
 0x14C              CNT_SLOT_WAIT       RO      Cycles in which an engine slot ended its last round
                                                with a next block of three or more cycles' standing
                                                still waiting for its round-0 key
@@ -460,10 +470,11 @@ Offset             Name                Access  Fields
                                                [19:16] domain, [15:0] requester ID
 =================  ==================  ======  ================================================
 
-The counters are 32 bits wide and wrap. CNT_SLOT_WAIT counts waits for a
-key-store port and stays 0 in sustained traffic, because every round-0 key has
-a copy on a macro that is idle in that cycle. CNT_SLOT_EMPTY counts slots left
-without work by the sources, which costs throughput but is no port conflict.
+The counters are 32 bits wide and wrap. CNT_SLOT_WAIT counts only waits for a
+key-store port, and it must read 0 after the sustained workload, key loads
+included, because every round-0 key has a copy on a macro that is idle in that
+cycle. CNT_SLOT_EMPTY counts slots that the sources left without a block in
+time, which costs throughput but is no port conflict.
 
 10.3 Status and Interrupts
 --------------------------
@@ -508,8 +519,10 @@ the write completes in cclk. Because the AHB transfer completes after that, a
 TLP whose header beat is accepted after the transfer completes sees the new
 value. Each such write sets STATUS.drain_pending, which clears once every TLP
 parsed before the latest such write has sent all its lines or been discarded.
-Firmware moves a page between domains by writing the entry and waiting for
-drain_pending to clear.
+A TLP whose lookup read the old value counts as parsed before the write, even
+when it is still in the parse stages as the write takes effect. Firmware moves
+a page between domains by writing the entry and waiting for drain_pending to
+clear.
 
 10.6 Discard Log
 ----------------
@@ -632,7 +645,10 @@ cclk alone     Every flop of the cclk domain is cleared: stream table, last comm
                decision, and every other one as discarded, so for a TLP decided in the
                last cycles before the reset either outcome can be reported. Beats of a
                TLP open at the reset are accepted and dropped once the link is up.
-               The table-cache sweep runs after the reset.
+               An AHB transfer whose request has already been sent to cclk ends
+               with OKAY and ahb_hrdata 0 once the link is up again, and no write
+               ended this way has an effect that outlasts the reset. The table-cache sweep
+               runs after the reset.
 lclk alone     Ingress is cleared. Reports not yet given are lost, and no TLP accepted
                before the reset is ever reported. In cclk every undecided TLP is
                discarded without a log entry or count, and committed lines still leave.
@@ -663,9 +679,9 @@ mesh_req_valid      cclk in reset                           0, with mesh_req_las
 mesh_credit_return  mesh_active low                         Ignored
 mesh_active                                                 0
 ahb_hreadyout       hclk or cclk in reset, or the hclk and  0
-                    cclk link down. A transfer is held in
-                    its address phase until the link is
-                    up.
+                    cclk link down. A transfer is held
+                    with ahb_hreadyout low until the link
+                    is up.
 ahb_hresp                                                   0
 ahb_irq                                                     0
 ==================  ======================================  ==============================
@@ -674,9 +690,9 @@ During an hclk reset, and until the link to cclk is up after it, ahb_hreadyout
 is 0, so a transfer issued in the first cycle after the reset is held in its
 address phase and then takes effect. Note that this departs from the usual
 AHB-Lite reset value of 1, because no port may accept a transfer while the
-logic behind it is in reset.
-mesh_req_addr, mesh_req_data, mesh_req_parity and ahb_hrdata are not reset and
-carry no meaning until first used.
+logic behind it is in reset. mesh_req_addr, mesh_req_data and mesh_req_parity
+are not reset and carry no meaning until first used, and ahb_hrdata carries
+meaning only in the cycle in which ahb_hreadyout rises at the end of a read.
 
 12.5 First Access After a Reset
 -------------------------------
@@ -740,8 +756,9 @@ before the transfer completes, the order is free.
    * - Any other AHB access during the sweep
      - Carried out normally. STATUS.ready reads 0 and STATUS.tc_busy reads 1.
    * - AHB transfer while cclk is in reset or the hclk and cclk link is down
-     - Held in its data phase with ahb_hreadyout low until the link is up, then
-       carried out.
+     - Held with ahb_hreadyout low until the link is up, then carried out. A
+       transfer whose request had already been sent to cclk when a cclk reset
+       began ends as in section 12.3.
    * - Two decisions in a row in one stream
      - The second sees the effects of the first. After a commit, a second TLP
        with the same or a lower count of that key set is STALE_COUNT. After a

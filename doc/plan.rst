@@ -7,10 +7,10 @@ confidential-computing root complex. The server I/O die stripes trusted posted
 writes by TLP across sixteen slices. Each slice authenticates and decrypts its
 TLPs with AES-256-GCM, checks that the requester's trust domain owns the target
 page, holds the plaintext until the tag verifies, and sends committed lines to
-the mesh stop re-encrypted with AES-128-XTS. The block is flat, with about
-50,000 placed cells and 19 SRAM macros, in ASAP7 at 1.125 GHz. The top module
-is sepiolite_rkb, the sign-off level is rkb, and the parameter ENGINES sets the
-number of AES round engines.
+the mesh stop re-encrypted with AES-128-XTS. The block is flat, with 19 SRAM
+macros and about 113,000 standard cells at trial synthesis (section 11), in
+ASAP7 at 1.125 GHz. The top module is sepiolite_rkb, the sign-off level is
+rkb, and the parameter ENGINES sets the number of AES round engines.
 
 What is seen at the ports and registers is specified in the Sepiolite-RKB
 Interface Specification. This document gives the function, the clocks, the
@@ -102,7 +102,9 @@ always on an idle macro.
 The pool serves the hash-subkey job first, then the tag-mask job E(K, J0), and
 then counter, tweak and XTS data jobs in turn, so none of the last three is
 starved. Key-store writes use cycles in which the target macro is idle, and the
-hash-subkey fetch of GHASH has priority over them.
+hash-subkey fetch of GHASH has priority over them. A write that has waited
+three cycles for its macro takes it anyway and stalls that engine for one
+cycle, so a key load cannot be held off by a busy engine.
 
 
 2. Targets
@@ -317,22 +319,26 @@ cycles.
 ENGINES  Engine cycles/line   GHASH cycles   Cycles a line
                               a line
 =======  ===================  =============  ==============
-2        54.75                36             54.75, misses
-3        36.5                 36             36.5
-4        27.4                 36             36
+2        54.75                36.75          54.75, misses
+3        36.5                 36.75          36.75
+4        27.4                 36.75          36.75
 =======  ===================  =============  ==============
 
-With three engines a line takes 36.5 cycles against the target of 38, a
-margin of 1.5 cycles. A load bubble of one cycle a block would give
-913 / 24 = 38.04 cycles, which misses, so the design allows none. The
-hash-subkey job runs once for each key load, not for each TLP.
+With three engines a line needs 36.5 cycles of engine time and 36.75 of GHASH
+(section 6.2), against the target of 38. A load bubble of one cycle a block
+would give 913 / 24 = 38.04 cycles, which misses, so the design allows none.
+The hash-subkey job runs once for each key load, not for each TLP. The gap that
+admission leaves between TLPs in GHASH (section 6.4) adds about 0.75 cycles,
+and the workload run measures 37.51 cycles a line (section 6.5), so GHASH and
+admission, not the engines, set the line time.
 
 6.2 GHASH
 ---------
 
 GHASH takes 18 blocks for a 256-byte TLP (the header, 16 ciphertext blocks and
-the length block), at 8 cycles a block. That is 144 cycles a TLP, or 36 a line,
-which bounds the line time with four engines.
+the length block), at 8 cycles a block. With 3 cycles a TLP to fetch the hash
+subkey and give the result, a TLP of B blocks takes 8B + 3 cycles from start to
+done, which is 147 cycles for a 256-byte TLP, or 36.75 a line.
 
 6.3 Commit Latency
 ------------------
@@ -358,28 +364,60 @@ Total, against the limit of 150                148
 Gaps between beats only shorten this time. The budget holds only if GHASH is
 idle when the header is parsed, which admission ensures (section 6.4). The
 tag-mask job has priority in the pool and the hash-subkey fetch has priority
-over key-store writes, so neither a key load nor a busy pool adds to it.
+over key-store writes, so neither a key load nor a busy pool adds to it. The
+workload run, with key loads during traffic, measures 146.4 cycles at most
+(section 6.5).
 
 6.4 Admission Token
 -------------------
 
-Ingress accepts a header beat only against a token from cclk. The token is
-granted when GHASH has no more cycles left on its current TLP than the time
-from the grant to the parse of the next header:
+Ingress accepts a header beat only against a token from cclk, so that GHASH
+is idle when the header is parsed. The grant rules are given in the Interface
+Specification, section 4. The design values are these:
 
-=============================================  ===========
-Step                                           cclk cycles
-=============================================  ===========
-Token crossing to lclk                         4.4
-Header beat accepted, one lclk cycle           1.1
-Header crossing to cclk                        6
-Parse                                          3
-Total, rounded up to the token lead            14.5, 15
-=============================================  ===========
+=============================================  ===========================
+Value                                          Design
+=============================================  ===========================
+Token lead, GHASH cycles left at the grant     7 cclk cycles
+Free crossing-buffer entries for a header      12, against 10 beats in the
+                                               largest TLP
+Grant to the start of GHASH on the next TLP    About 12 cclk cycles,
+                                               measured on the RTL
+=============================================  ===========================
 
-GHASH therefore starts the next TLP as it finishes the current one, and runs
-at its 144 cycles a TLP. The grant also needs room for four lines in the hold
-buffer and a free TLP record.
+The grant-to-start latency covers the token crossing to lclk, the header beat,
+the header crossing to cclk and the parse. GHASH accepts a start only when it
+is idle, so a header parsed while GHASH still works on the previous TLP waits,
+and the wait adds directly to its commit latency. The lead is therefore set
+well below the latency, at 7 cycles. GHASH then idles for a few cycles between
+TLPs, 3 on average in the workload run (150 cycles a TLP against 147), which
+costs about 0.75 cycles a line. The two spare crossing-buffer entries are
+needed because the free count that ingress reads is registered and does not
+yet include the last beats it has written.
+
+6.5 Measured Figures
+--------------------
+
+The figures below were measured on the RTL. The first three come from the
+workload run of the testbench (test=workload). The others come from unit
+simulation and timing of the crypto core before layout, with ideal clocks, no
+wires and the typical-only SRAM views, so they are estimates.
+
+==============================  =========================  ===========================
+Figure                          Measured                   Target or ideal
+==============================  =========================  ===========================
+line_cycles                     37.51                      At most 38
+commit_cycles                   146.4                      At most 150
+CNT_SLOT_WAIT                   0                          0
+Slot cycles a block, pool       23.17                      23.18 with no load bubble
+GHASH, start to done            8B + 3 cycles, B blocks    8 cycles a block
+Round stage 1 (S-box), SS, LVT  688 ps arrival, +151 ps    Positive slack
+                                slack
+Round stage 1, RVT only         -47 ps slack               Positive slack
+==============================  =========================  ===========================
+
+With RVT cells only, the S-box stage misses by 47 ps, so the round loop needs
+LVT cells, which the targets leave open.
 
 
 7. Floorplan
@@ -395,8 +433,11 @@ the core area. The core is therefore
    W = sqrt(1.6 x (A_cells + 20,786 um2) / 0.52), H = W / 1.6.
 
 With the 8,000 um2 of standard cells assumed for planning, the core is about
-298 x 186 um. The outline is fixed at RTL freeze from the measured cell area
-(section 11).
+298 x 186 um, and the regions and channels below are given on that core. The
+flow computes the outline by this formula from the measured standard-cell area
+and scales the x edges of the regions with the core width, so the channels
+widen as the cell area grows. The trial synthesis area gives a core of about
+329 x 205 um before scan insertion (section 11).
 
 7.2 Regions
 -----------
@@ -520,36 +561,160 @@ chains.
 10. Protocol Models
 ===================
 
-The ordering and replay rules are checked by two Murphi models, run by make
-model outside CI. model/ide_messages.m covers the messages between firmware,
-the decision pipeline and the mesh stop: key loads, table writes, reports,
-credits and resets of one domain. model/ide_pipeline.m follows the decision
-pipeline cycle by cycle with the stream table, the key valid bits and the last
-committed counts. Their findings, the choices made in writing them and what
-each leaves out are recorded in this section once they have run.
+10.1 Models and Results
+-----------------------
+
+The ordering, key and replay rules are checked by two Murphi models. The model
+target of the Makefile compiles them with rumur and runs them outside CI.
+model/ide_messages.m covers the messages between the root port, firmware, the
+block and the mesh stop, with each action of the block taken as one atomic
+step. model/ide_pipeline.m follows the parse stages, the TLP records, one round
+engine, GHASH, the decision and the key-load sequence cycle by cycle, with
+every register read before the clock edge and written after it. Both were run
+with rumur 2025.02.02 on four threads, with the results below.
+
+================  ============  ===========  ========  ==============
+Model             States        Rules fired  Time (s)  Result
+================  ============  ===========  ========  ==============
+ide_messages      18,086,900    82.9 M       64        No error found
+ide_pipeline      6,993,706     28.9 M       108       No error found
+================  ============  ===========  ========  ==============
+
+The message model checks that every TLP accepted gets one report, in
+acceptance order, and that a TLP commits only with a tag verified under the
+key set that was valid at its parse and a count above every count committed
+under that key. It also checks that no fresh count is judged stale, that lines
+leave in order under the domain key that was valid at parse, that no line of a
+TLP parsed before a drained table write leaves, and that mesh credits are
+conserved. A message that a state does not expect is an error, and once the
+root port and firmware stop, the model must reach the drained state.
+
+The pipeline model checks the same key, count and table rules at the level of
+single key-store reads. Every round key and hash subkey that a TLP reads must
+belong to the keys valid at its parse, no key-store write may meet a block of
+that key in the engine, and no record may be given to a new TLP while a block
+of the old one is in the engine. Once the inputs stop, every TLP and key load
+must be finished within 24 cycles.
+
+10.2 Counterexamples
+--------------------
+
+Writing the models found three faults in the fences, each shown by a
+counterexample. The rules that fix them are part of the design, and the rekey
+run of the testbench reloads keys in the same situations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Counterexample
+     - Rule
+   * - A header reads a key set as valid in the cycle in which a KEY_CMD
+       clears it. The TLP is not yet in any record, so a fence that looks only
+       at the records lets the key-store writes start while that TLP's
+       hash-subkey fetch, tag mask and counter blocks still use the set.
+     - A TLP in the parse stages counts as a user of the key set and domain
+       key that it read as valid. The same holds for drain_pending after a
+       table or requester map write.
+   * - A TLP is discarded in the cycle in which its counter blocks are issued.
+       It frees its record while a block is still in the pool, and the result
+       reaches the record after it has been given to a newer TLP.
+     - A discarded TLP keeps its record until none of its blocks is in the
+       pool, and the fences count it as a user until then.
+   * - The last committed count is cleared at the start of a load. A replayed
+       TLP then commits, and a commit under the old key after the clear makes
+       the counts of the new key stale.
+     - The count is cleared at the end of the load, after every user of the
+       old key has gone.
+
+10.3 Choices Made in the Models
+-------------------------------
+
+Writing the models also settled these points. The decision reads and writes
+the last committed count and the insecure flag in one step, and no bypass is
+needed, because decisions are taken in acceptance order and one at a time. A
+TLP is judged by the insecure flag as it stands at its decision, even when it
+was accepted while the stream was insecure, and a TAG_FAIL in the cycle of a
+STREAM_ENABLE write leaves the stream insecure (Interface Specification,
+section 13). A TLP with an ownership or domain-key reason is not decrypted,
+but GHASH and the tag mask still run for it, so that a tag failure still marks
+the stream insecure (Interface Specification, section 8).
+
+10.4 What the Models Leave Out
+------------------------------
+
+Each model runs at the smallest size at which requests collide, and was cut
+down to finish within five minutes. Their sizes and what they leave out are as
+follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 46
+
+   * - Model
+     - Size
+     - Left out
+   * - ide_messages
+     - One stream with two key sets, two domains, one requester and one page.
+       Two TLP records and one TLP on the west link, at most two TLPs
+       unreported at the root port, counts 0 to 3, one line a TLP, one mesh
+       buffer entry, and one firmware write besides status reads and
+       STREAM_ENABLE writes.
+     - Two firmware writes in one run (a KEY_CMD ignored while busy, a table
+       write during a key load), three undecided TLPs at once, TLPs of more
+       than one line, the MALFORMED and TC_MISS reasons, the discard log and
+       counters, resets, and the crossing latencies, which appear only as
+       message delays.
+   * - ide_pipeline
+     - One stream with one key set, one domain and one page. Two TLP records,
+       one round engine with two blocks in flight, one block of each kind a
+       TLP (tag mask, counter, XTS), counts 0 to 2, one mesh credit, and at
+       most one reload of each key and one table write.
+     - The crossing buffer and lclk, the register crossing, the discard log,
+       resets, TLPs of more than one line, a second key set or domain, count
+       3, GHASH and block latencies other than the fixed ones (the pool may
+       instead hold back a counter block for any number of cycles), and pool
+       contention for the tag-mask and XTS blocks.
+
+Resets, which both models leave out, are covered by the reset runs of the
+testbench. How long a key-store write can wait for its macro is not bounded
+by the models and stays open there. The RTL bounds it with the forced write of
+section 1.3.
 
 
 11. Size
 ========
 
-ENGINES = 3 is planned. Two engines miss the throughput target (section 6.1)
-and their outline is too short for a column of two 84-um macros, so 2 is not
-a candidate. Four engines are accepted only with the regions of section 7.2
-recomputed. The bench does not override the parameter, so its value in the RTL
-is the design.
+ENGINES = 3 is the design. Two engines miss the throughput target (section
+6.1) and their outline is too short for a column of two 84-um macros, so 2 is
+not a candidate. Four engines would move the size further from the estimate
+and need the regions of section 7.2 recomputed. The bench does not override
+the parameter, so its value in the RTL is the design.
 
-The trial synthesis figures are recorded in this section when measured. None
-has been measured yet.
+Trial synthesis of the full RTL with ENGINES = 3 in OpenROAD-flow-scripts gave
+the figures below, against the plan.
 
-===========================  =====================  =================
-Item                         Planned                Trial synthesis
-===========================  =====================  =================
-ENGINES                      3                      Not yet measured
-Standard cells               About 50,000           Not yet measured
-Standard-cell area           8,000 um2 (assumed)    Not yet measured
-Macros                       19, 20,786 um2         Not yet measured
-Core                         298 x 186 um           Not yet measured
-===========================  =====================  =================
+=====================  =====================  ==========================================
+Item                   Planned                Trial synthesis
+=====================  =====================  ==========================================
+ENGINES                3                      3
+Standard cells         About 50,000           112,926 with the default ABC script,
+                                              126,807 with SYNTH_ARGS = -noabc
+Flip-flops                                    18,511
+Standard-cell area     8,000 um2 (assumed)    14,318 um2 with the default ABC script
+Macros                 19, 20,786 um2         19, 20,786 um2
+Cells and macros       28,786 um2             35,105 um2
+Core                   298 x 186 um           About 329 x 205 um before scan insertion
+=====================  =====================  ==========================================
+
+The cell count is about 2.3 times the estimate of 50,000. Most of the
+difference is storage in flip-flops: the keystream reorder window of 16
+blocks, the egress line buffers of four lines, the last committed count of
+each key set, the TLP records and the discard log. Both counts stay within
+the specification's size limit, which is 100,000 cells with up to 1.5 times
+that, 150,000, allowed at synthesis. ENGINES stays at 3, because 2 misses the
+throughput target and 4 moves further from the estimate. The outline is sized
+from the measured cell area, as section 7.1 describes.
 
 
 12. Risks
@@ -561,13 +726,17 @@ The main risks and their margins are as follows:
 Risk                                        Margin and action
 ==========================================  ===============================================================
 Round loop at the SS corner                 Must close with SLVT at most 32% of cells. It gains nothing
-                                            from skew.
+                                            from skew. Before layout the S-box stage has +151 ps with LVT
+                                            cells and -47 ps with RVT only (section 6.5).
 East port                                   283 ps inside the block for 338 pins at a 0.55-um pitch, with
                                             the registers within 20 um of the edge
-Commit latency                              Two cycles of margin, which holds only with GHASH idle at
-                                            parse and the hash-subkey fetch never blocked
-Engine schedule                             1.5 cycles a line, only if no block waits for a key-store port
-                                            (CNT_SLOT_WAIT stays 0)
+Commit latency                              146.4 cycles measured against 150, which holds only with GHASH
+                                            idle at parse and the hash-subkey fetch never blocked
+Line time                                   37.51 cycles measured against 38, set by GHASH and the
+                                            admission gap. It holds only if no block waits for a key-store
+                                            port (CNT_SLOT_WAIT stays 0).
+Cell count                                  112,926 at trial synthesis, 2.3 times the estimate, within the
+                                            limit of 150,000 at synthesis (section 11)
 Hold-buffer reads                           Cross 100 to 150 um into three engines. The offsets of section
                                             8.3 help them and return as hold at the FF corner.
 Hold buffers                                At most 10% of standard-cell area at both corners
