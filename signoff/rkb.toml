@@ -42,3 +42,15 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Ports outside the edge groups
+# ----------------------------------------------------------------------------
+
+# Clocks, resets and scan ports in the functional mode: the kit's port driver
+# and the edge's smallest load, with no budget of their own.
+[[timing.port]]
+name    = "*"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4

@@ -1,0 +1,33 @@
+# ============================================================================
+# Makefile -- build, check and sign off the rkb level
+# ============================================================================
+
+SIGNOFF_CONFIG := signoff/rkb.toml
+SIGNOFF_OUT    := build/signoff
+
+include flow/flow.mk
+include model/model.mk
+
+.PHONY: ci selftest function early check-floorplan clean
+
+# ----------------------------------------------------------------------------
+# Continuous integration: function, then the flow through placement
+# ----------------------------------------------------------------------------
+
+ci: selftest function early check-floorplan
+
+selftest:
+	python3 model/rkb_model.py selftest
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(RKB_THREADS) --out $(SIGNOFF_OUT)/function
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(RKB_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
+
+check-floorplan: place
+	openroad -exit -no_init scripts/check_floorplan.tcl
+	openroad -exit -no_init tests/cases/floorplan_bad.tcl
+
+clean:
+	rm -rf build/rkb build/signoff build/model

@@ -1,0 +1,109 @@
+# ============================================================================
+# config.mk -- OpenROAD-flow-scripts settings for sepiolite_rkb
+# ============================================================================
+
+RKB_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export RKB_FLOW := $(RKB_ROOT)/flow
+RKB_RTL  ?= $(RKB_ROOT)/rtl
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = sepiolite_rkb
+export DESIGN_NICKNAME = sepiolite_rkb
+
+# ----------------------------------------------------------------------------
+# Design files
+# ----------------------------------------------------------------------------
+
+export VERILOG_FILES      = $(sort $(wildcard $(RKB_RTL)/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export RKB_CONSTRAINTS    = $(RKB_ROOT)/constraints
+export SDC_FILE           = $(RKB_CONSTRAINTS)/func.sdc
+
+RKB_MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
+
+export ADDITIONAL_LEFS = $(foreach macro,$(RKB_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(RKB_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# The register file ships no layout; its cell stays empty in the GDS.
+export GDS_ALLOW_EMPTY = fake.*
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+# LVT is the base flavour (flops, ties and clock buffers). SLVT may take at
+# most 32% of cells; placement reports its share. RVT is loaded only for the
+# clock gate that the RTL names and the port driver of the constraints.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform assigns this list outright, so it is overridden here. DFFHQx4
+# has no scan twin; without it every flop maps to DFFHQN, swapped to SDFH.
+# Neither synthesis nor repair picks an RVT cell.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export ABC_CLOCK_PERIOD_IN_PS  = 888
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Scan netlist standard-cell area in um2, as the floorplan check measures it
+# in 2_floorplan.odb. The core holds it and the 19 macros at 52% in a die of
+# 1.6:1, whose height is a multiple of 2.16 um (rows of 0.27 um and M4 tracks
+# of 0.048 um).
+export RKB_CELL_AREA   ?= 16035
+export RKB_ENGINES     ?= 3
+export RKB_UTILIZATION  = 0.52
+export RKB_ASPECT       = 1.6
+export RKB_MARGIN       = 2.16
+
+RKB_MACRO_AREA := $(shell awk 'BEGIN { print 4*8.36*33.6 + 2*16.72*42.0 + (4 + 3*$(RKB_ENGINES))*16.72*84.0 }')
+RKB_DIE_HEIGHT := $(shell awk 'BEGIN { \
+  area = ($(RKB_CELL_AREA) + $(RKB_MACRO_AREA)) / $(RKB_UTILIZATION); \
+  a = $(RKB_ASPECT); m = $(RKB_MARGIN); \
+  b = -2*m*(a + 1); c = 4*m*m - area; \
+  h = (-b + sqrt(b*b - 4*a*c)) / (2*a); \
+  printf "%.3f", int(h/2.16 + 0.5)*2.16 }')
+RKB_DIE_WIDTH  := $(shell awk 'BEGIN { printf "%.3f", $(RKB_ASPECT)*$(RKB_DIE_HEIGHT) }')
+
+export DIE_AREA  = 0 0 $(RKB_DIE_WIDTH) $(RKB_DIE_HEIGHT)
+export CORE_AREA = $(RKB_MARGIN) $(RKB_MARGIN) \
+                   $(shell awk 'BEGIN { printf "%.3f %.3f", $(RKB_DIE_WIDTH) - $(RKB_MARGIN), $(RKB_DIE_HEIGHT) - $(RKB_MARGIN) }')
+
+# ----------------------------------------------------------------------------
+# Floorplan, pins and power grid
+# ----------------------------------------------------------------------------
+
+export FOOTPRINT_TCL      = $(RKB_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(RKB_FLOW)/floorplan.tcl
+export PDN_TCL            = $(RKB_FLOW)/pdn.tcl
+
+# Rows stop 2.16 um short of every macro edge.
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY           = 0.60
+export POST_GLOBAL_PLACE_TCL   = $(RKB_FLOW)/global_place.tcl
+export POST_DETAIL_PLACE_TCL   = $(RKB_FLOW)/detail_place.tcl
+export HOLD_SLACK_MARGIN       = 10
+export SKIP_REPORT_METRICS     = 1
