@@ -193,7 +193,7 @@ both hold, and the root port keeps its header beat offered.
 Tokens are granted by the cclk domain one at a time. A token is granted when
 all of the following hold:
 
-* GHASH has at most 7 cycles left on its current TLP or is idle, and no
+* GHASH has at most 8 cycles left on its current TLP or is idle, and no
   parsed TLP waits to start GHASH.
 * The hold buffer has room for four lines and a free TLP record.
 * No token is outstanding, that is granted but with its header beat not yet
@@ -597,9 +597,11 @@ lclk or hclk alone do not change mesh_active.
 -----------------
 
 Each reset pin is active low and asynchronous at the pin. It is sampled by
-three flops of its own domain, and every flop of the block resets
-synchronously, so both its assertion and its release take effect within three
-cycles of that clock. Every clock must run while any reset is asserted.
+three flops of its own domain, and every control flop and every register of
+section 10 (KEY_DATA and TC_DATA included) resets synchronously, so both its
+assertion and its release take effect within three cycles of that clock. Wide
+datapath registers that are always written before they are read have no
+reset. Every clock must run while any reset is asserted.
 
 The minimum reset pulse on each pin is 40 ns, which is 10 hclk, 40 lclk or 45
 cclk cycles. It is long enough for the partner of each link to see the reset

@@ -329,7 +329,7 @@ With three engines a line needs 36.5 cycles of engine time and 36.75 of GHASH
 would give 913 / 24 = 38.04 cycles, which misses, so the design allows none.
 The hash-subkey job runs once for each key load, not for each TLP. The gap that
 admission leaves between TLPs in GHASH (section 6.4) adds about 0.75 cycles,
-and the workload run measures 37.51 cycles a line (section 6.5), so GHASH and
+and the workload run measures 37.50 cycles a line (section 6.5), so GHASH and
 admission, not the engines, set the line time.
 
 6.2 GHASH
@@ -352,20 +352,20 @@ budgeted as follows:
 =============================================  ===========
 Step                                           cclk cycles
 =============================================  ===========
-Header crossing to cclk                        6
+Header crossing to cclk                        7
 Parse and hash-subkey fetch                    3
 GHASH, 18 blocks x 8                           144
 Tag compare and decision                       1
 Report crossing to lclk                        4
 Less the header-to-MAC arrival time            -10
-Total, against the limit of 150                148
+Total, against the limit of 150                149
 =============================================  ===========
 
 Gaps between beats only shorten this time. The budget holds only if GHASH is
 idle when the header is parsed, which admission ensures (section 6.4). The
 tag-mask job has priority in the pool and the hash-subkey fetch has priority
 over key-store writes, so neither a key load nor a busy pool adds to it. The
-workload run, with key loads during traffic, measures 146.4 cycles at most
+workload run, with key loads during traffic, measures 147.5 cycles at most
 (section 6.5).
 
 6.4 Admission Token
@@ -378,10 +378,10 @@ Specification, section 4. The design values are these:
 =============================================  ===========================
 Value                                          Design
 =============================================  ===========================
-Token lead, GHASH cycles left at the grant     7 cclk cycles
+Token lead, GHASH cycles left at the grant     8 cclk cycles
 Free crossing-buffer entries for a header      12, against 10 beats in the
                                                largest TLP
-Grant to the start of GHASH on the next TLP    About 12 cclk cycles,
+Grant to the start of GHASH on the next TLP    About 13 cclk cycles,
                                                measured on the RTL
 =============================================  ===========================
 
@@ -389,7 +389,7 @@ The grant-to-start latency covers the token crossing to lclk, the header beat,
 the header crossing to cclk and the parse. GHASH accepts a start only when it
 is idle, so a header parsed while GHASH still works on the previous TLP waits,
 and the wait adds directly to its commit latency. The lead is therefore set
-well below the latency, at 7 cycles. GHASH then idles for a few cycles between
+well below the latency, at 8 cycles. GHASH then idles for a few cycles between
 TLPs, 3 on average in the workload run (150 cycles a TLP against 147), which
 costs about 0.75 cycles a line. The two spare crossing-buffer entries are
 needed because the free count that ingress reads is registered and does not
@@ -406,8 +406,8 @@ wires and the typical-only SRAM views, so they are estimates.
 ==============================  =========================  ===========================
 Figure                          Measured                   Target or ideal
 ==============================  =========================  ===========================
-line_cycles                     37.51                      At most 38
-commit_cycles                   146.4                      At most 150
+line_cycles                     37.50                      At most 38
+commit_cycles                   147.5                      At most 150
 CNT_SLOT_WAIT                   0                          0
 Slot cycles a block, pool       23.17                      23.18 with no load bubble
 GHASH, start to done            8B + 3 cycles, B blocks    8 cycles a block
@@ -730,9 +730,9 @@ Round loop at the SS corner                 Must close with SLVT at most 32% of 
                                             cells and -47 ps with RVT only (section 6.5).
 East port                                   283 ps inside the block for 338 pins at a 0.55-um pitch, with
                                             the registers within 20 um of the edge
-Commit latency                              146.4 cycles measured against 150, which holds only with GHASH
+Commit latency                              147.5 cycles measured against 150, which holds only with GHASH
                                             idle at parse and the hash-subkey fetch never blocked
-Line time                                   37.51 cycles measured against 38, set by GHASH and the
+Line time                                   37.50 cycles measured against 38, set by GHASH and the
                                             admission gap. It holds only if no block waits for a key-store
                                             port (CNT_SLOT_WAIT stays 0).
 Cell count                                  112,926 at trial synthesis, 2.3 times the estimate, within the

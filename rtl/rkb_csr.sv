@@ -158,13 +158,17 @@ module rkb_csr (
 
     rkb_clock_gate u_gate (
       .clk     (clk),
-      .enable  (write_now & (addr == 16'(16'h0020 + 4 * w))),
+      .enable  (rst | (write_now & (addr == 16'(16'h0020 + 4 * w)))),
       .scan_en (scan_en),
       .gclk    (key_clk)
     );
 
+    // cleared by reset, so no key material outlives a cclk reset
     always_ff @(posedge key_clk) begin
-      key_q <= wdata;
+      if (rst)
+        key_q <= 32'd0;
+      else
+        key_q <= wdata;
     end
 
     assign key_cmd_key[32*w +: 32] = key_q;
@@ -181,13 +185,16 @@ module rkb_csr (
 
     rkb_clock_gate u_gate (
       .clk     (clk),
-      .enable  (table_write | table_read),
+      .enable  (rst | table_write | table_read),
       .scan_en (scan_en),
       .gclk    (table_clk)
     );
 
     always_ff @(posedge table_clk) begin
-      table_q <= table_read ? tc_op_rdata[32*w +: 32] : wdata;
+      if (rst)
+        table_q <= 32'd0;
+      else
+        table_q <= table_read ? tc_op_rdata[32*w +: 32] : wdata;
     end
 
     assign tc_data[w] = table_q;

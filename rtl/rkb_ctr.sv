@@ -282,9 +282,11 @@ module rkb_ctr (
     end
   end
 
-  // keystream pair first, then XOR with the ciphertext beat in place
+  // Keystream pair first, then XOR with the ciphertext beat in place. The
+  // pair is loaded in every idle cycle rather than on the read grant, so the
+  // wide load enable depends on registered terms only.
   always_ff @(posedge clk) begin
-    if (decr_re & decr_grant) begin
+    if (~read_pending & ~write_pending) begin
       plain_q <= {window_data[window_next], window_data[window_index]};
       hw_slot <= q_base[head_index] + {5'd0, consume_block[4:2]};
       hw_half <= consume_block[1];

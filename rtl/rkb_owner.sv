@@ -85,8 +85,11 @@ module rkb_owner (
     );
 
     always_ff @(posedge entry_clk) begin
-      if (rst)
-        entry_valid_q <= 1'b0;
+      if (rst) begin
+        entry_valid_q     <= 1'b0;
+        entry_requester_q <= 16'd0;
+        entry_domain_q    <= 4'd0;
+      end
       else begin
         entry_valid_q     <= rmap_wdata[31];
         entry_requester_q <= rmap_wdata[15:0];

@@ -69,7 +69,7 @@ module rkb_parse (
   localparam logic [2:0] S_OWNER  = 3'd3;
   localparam logic [2:0] S_FEED   = 3'd4;
 
-  localparam logic [7:0] TOKEN_LEAD = 8'd7;
+  localparam logic [7:0] TOKEN_LEAD = 8'd8;
 
   localparam logic [3:0] REASON_MALFORMED     = 4'd1;
   localparam logic [3:0] REASON_NO_KEY        = 4'd2;
@@ -298,6 +298,9 @@ module rkb_parse (
   assign last_block   = {desc_beats, 1'b0} + 5'd1;
   assign length_block = {64'd128, 52'd0, desc_beats, 8'd0};
 
+  // The lengths block waits for the MAC beat, because the feed ends only as
+  // GHASH takes it. A MAC beat delayed past the lengths block would otherwise
+  // leave the feed open.
   always_comb begin
     blk_valid = 1'b0;
     blk_data  = length_block;
@@ -306,7 +309,7 @@ module rkb_parse (
         blk_valid = 1'b1;
         blk_data  = aad_q;
       end
-      else if (feed_block == last_block) begin
+      else if ((feed_block == last_block) & mac_done) begin
         blk_valid = 1'b1;
       end
       else if ((feed_block <= {desc_beats, 1'b0}) & (beat_blocks != 2'd0)) begin

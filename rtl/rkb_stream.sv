@@ -92,6 +92,11 @@ module rkb_stream (
   logic             s_consumed;
 
   logic [63:0]      last_count [16];
+  logic             head_tag_hit;
+  logic             head_mask_hit;
+  logic [127:0]     head_expect;
+  logic [3:0]       head_ks;
+  logic [63:0]      head_count;
   logic             head_insecure;
   logic             head_stale;
   logic [1:0]       settle;
@@ -170,6 +175,25 @@ module rkb_stream (
     end
   end
 
+  // Copies of the head entry, loaded every cycle. After the head moves they
+  // are one cycle behind, and the settle count holds the next decision for
+  // longer than that, so the tag compare starts from a flop.
+  assign head_tag_hit  = tag_valid & (tag_seq[1:0] == head);
+  assign head_mask_hit = res_valid & (res_kind == 3'd1) & (res_tag[1:0] == head);
+
+  always_ff @(posedge clk) begin
+    if (push_valid & (push_seq[1:0] == head)) begin
+      head_expect <= '0;
+      head_ks     <= push_ks;
+      head_count  <= push_count;
+    end
+    else begin
+      head_expect <= entry_expect[head] ^ (head_tag_hit ? tag_data : '0) ^ (head_mask_hit ? res_data : '0);
+      head_ks     <= entry_ks[head];
+      head_count  <= entry_count[head];
+    end
+  end
+
   // ==========================================================================
   // GHASH value, used in its arrival cycle or held for one decision
   // ==========================================================================
@@ -242,8 +266,8 @@ module rkb_stream (
 
   // stream checks of the head, registered, valid once the head has settled
   always_ff @(posedge clk) begin
-    head_insecure <= insecure[entry_ks[head][3:1]];
-    head_stale    <= entry_count[head] <= last_count[entry_ks[head]];
+    head_insecure <= insecure[head_ks[3:1]];
+    head_stale    <= head_count <= last_count[head_ks];
     if (rst | decide_now | decide_valid | set_loaded_valid | (insecure_clear != 8'd0))
       settle <= 2'd2;
     else if (settle != 2'd0)
@@ -254,7 +278,7 @@ module rkb_stream (
   // Decision in acceptance order
   // ==========================================================================
 
-  assign tag_match = (s_now ^ entry_expect[head]) == '0;
+  assign tag_match = (s_now ^ head_expect) == '0;
 
   always_comb begin
     head_ready = entry_valid[head] & (settle == 2'd0);

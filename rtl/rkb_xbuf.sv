@@ -126,9 +126,10 @@ module rkb_xbuf (
     end
   end
 
-  // The view uses the synchronizer output directly to save a cycle of header
-  // latency; it equals the registered copy whenever the link is down.
-  assign wr_ptr = cclk_link_up ? from_gray(write_gray_cclk) : seen_ptr;
+  // The readers compare against the registered binary pointer, which costs a
+  // cycle of header latency but keeps the Gray decode out of the read port
+  // arbitration.
+  assign wr_ptr = seen_ptr;
 
   // free pointer, one entry a cycle so its Gray code changes one bit an edge
   always_ff @(posedge cclk) begin
