@@ -8,7 +8,7 @@ SIGNOFF_OUT    := build/signoff
 include flow/flow.mk
 include model/model.mk
 
-.PHONY: ci selftest function early check-floorplan clean
+.PHONY: ci selftest function early check-floorplan picture clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration: function, then the flow through placement
@@ -28,6 +28,14 @@ early: place
 check-floorplan: place
 	openroad -exit -no_init scripts/check_floorplan.tcl
 	openroad -exit -no_init tests/cases/floorplan_bad.tcl
+
+# ----------------------------------------------------------------------------
+# Layout picture of the placed database, for runs/
+# ----------------------------------------------------------------------------
+
+picture: place
+	RKB_ODB=$(RKB_RESULTS)/3_place.odb RKB_DEF=build/rkb/3_place.def openroad -exit -no_init scripts/write_def.tcl
+	klayout -zz -r scripts/layout_picture.py -rd def=build/rkb/3_place.def -rd png=build/rkb/3_place.png
 
 clean:
 	rm -rf build/rkb build/signoff build/model

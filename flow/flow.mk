@@ -4,7 +4,7 @@
 
 RKB_ROOT    := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))..)
 RKB_WORK    ?= $(RKB_ROOT)/build/rkb
-RKB_THREADS ?= 8
+RKB_THREADS ?= 6
 
 RKB_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(RKB_ROOT)/flow/config.mk \

@@ -122,8 +122,11 @@ module rkb_parse (
   logic [1:0]   beat_blocks;
   logic         mac_done;
   logic [7:0]   read_pos;
+  logic [7:0]   read_pos_next;
   logic         read_available;
+  logic         read_advance;
   logic         header_available;
+  logic         header_read;
   logic         feed_read;
   logic         feed_finish;
   logic [127:0] length_block;
@@ -162,26 +165,17 @@ module rkb_parse (
   // Header sequence
   // ==========================================================================
 
-  assign auth_pos = (state == S_IDLE) ? hdr_ptr : desc_start + 8'd1 + {4'd0, read_index};
+  assign auth_pos = (state == S_IDLE) ? hdr_ptr : read_pos;
 
-  assign read_pos       = desc_start + 8'd1 + {4'd0, read_index};
-  assign read_available = ~rst & link_up & ((wr_ptr - read_pos - 8'd1) < 8'd128);
-  assign header_available = ~rst & link_up & ((wr_ptr - hdr_ptr - 8'd1) < 8'd128);
-  assign feed_read      = (state == S_FEED) & ~read_pending & ~aborted & ~mac_done &
-                          read_available & (read_mac | (beat_blocks == 2'd0));
-
-  always_comb begin
-    auth_re   = 1'b0;
-    auth_addr = hdr_ptr[6:0];
-    if ((state == S_IDLE) & header_available)
-      auth_re = 1'b1;
-    else if (feed_read) begin
-      auth_re   = 1'b1;
-      auth_addr = read_pos[6:0];
-    end
-  end
-
-  assign read_mac = read_index == desc_beats;
+  // The read request and address steer the crossing buffer's read port, so
+  // every term but the header test comes from registers. The address follows
+  // the state alone, since the read port ignores it while auth_re is low.
+  assign header_available = (wr_ptr - hdr_ptr - 8'd1) < 8'd128;
+  assign header_read      = (state == S_IDLE) & ~rst & link_up & header_available;
+  assign feed_read        = (state == S_FEED) & ~rst & link_up & read_available &
+                            ~read_pending & ~aborted & ~mac_done & (read_mac | (beat_blocks == 2'd0));
+  assign auth_re          = header_read | feed_read;
+  assign auth_addr        = auth_pos[6:0];
 
   assign lookup_valid     = state == S_DECODE;
   assign lookup_requester = {beat_q[39:32], beat_q[47:40]};
@@ -288,6 +282,41 @@ module rkb_parse (
   end
 
   // ==========================================================================
+  // Authentication cursor
+  // ==========================================================================
+
+  assign read_advance = (read_pending & ~read_mac) |
+                        ((state == S_FEED) & aborted & ~read_mac & (beat_blocks == 2'd0) & ~mac_done);
+
+  // read position, kept equal to the header position plus one plus the index
+  always_comb begin
+    read_pos_next = read_pos;
+    if (header_read)
+      read_pos_next = hdr_ptr + 8'd1 + {4'd0, read_index};
+    else if (rst | (state == S_DECODE))
+      read_pos_next = desc_start + 8'd1;
+    else if (read_advance)
+      read_pos_next = read_pos + 8'd1;
+  end
+
+  // The read test runs a cycle ahead on the current write pointer, so a beat
+  // that has just arrived is read a cycle later.
+  always_ff @(posedge clk) begin
+    read_pos       <= read_pos_next;
+    read_available <= (wr_ptr - read_pos_next - 8'd1) < 8'd128;
+  end
+
+  // MAC beat reached, kept equal to the index matching the beat count
+  always_ff @(posedge clk) begin
+    if (state == S_DECODE)
+      read_mac <= beats == 4'd0;
+    else if (rst)
+      read_mac <= desc_beats == 4'd0;
+    else if (read_advance)
+      read_mac <= (read_index + 4'd1) == desc_beats;
+  end
+
+  // ==========================================================================
   // GHASH feed: AAD, ciphertext blocks, lengths
   // ==========================================================================
 
@@ -361,8 +390,7 @@ module rkb_parse (
           beat_blocks <= beat_blocks - 2'd1;
 
         read_pending <= feed_read;
-        if ((read_pending & ~read_mac) |
-            ((state == S_FEED) & aborted & ~read_mac & (beat_blocks == 2'd0) & ~mac_done))
+        if (read_advance)
           read_index <= read_index + 4'd1;
 
         if ((read_pending | ((state == S_FEED) & aborted)) & read_mac)

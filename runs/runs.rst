@@ -1,0 +1,17 @@
+=====================
+Sepiolite-RKB Runs
+=====================
+
+Each run of the flow that decided something is listed below, failed ones
+too. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the
+specification's uncertainty, from the placed database with estimated
+parasitics and ideal clocks until the tree exists. A dash marks a figure that
+the stage reached does not give yet.
+
+===  ================  =====================  ===========  ===========  ============  ==========  ===  ==============  =====================
+Run  RTL commit        Stage reached          cclk WNS ps  cclk TNS ns  Hold ps       Overflow    DRC  Std-cell um2    Record
+===  ================  =====================  ===========  ===========  ============  ==========  ===  ==============  =====================
+P1   0143f05           detailed place         -103.6       -22.3        --            --          --   16,105 (scan)   p1_placement.rst
+P2   3426ed4           global place, stopped  --           --           --            0.33 (GPL)  --   --              p2_no_convergence.rst
+P3   3426ed4 + parser  detailed place         -49.3        -0.68        -9.1 (ideal)  --          --   14,415 (synth)  p3_placement.rst
+===  ================  =====================  ===========  ===========  ============  ==========  ===  ==============  =====================
