@@ -14,4 +14,10 @@ Run  RTL commit        Stage reached          cclk WNS ps  cclk TNS ns  Hold ps 
 P1   0143f05           detailed place         -103.6       -22.3        --            --          --   16,105 (scan)   p1_placement.rst
 P2   3426ed4           global place, stopped  --           --           --            0.33 (GPL)  --   --              p2_no_convergence.rst
 P3   3426ed4 + parser  detailed place         -49.3        -0.68        -9.1 (ideal)  --          --   14,415 (synth)  p3_placement.rst
+P4   9ce6a9a           detailed place         -54.5        -0.80        -9.2 (ideal)  --          --   14,415 (synth)  p3_placement.rst
 ===  ================  =====================  ===========  ===========  ============  ==========  ===  ==============  =====================
+
+Run P4 is the CI flow (make ci, 6 threads) on a clean clone of commit
+9ce6a9a, the same RTL as P3. Its floorplan database differed from P3's
+(the checkout path is recorded in it), so placement did not repeat exactly,
+and cclk came out 5.2 ps worse on the same egress paths.

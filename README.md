@@ -36,7 +36,7 @@ with the run and commit that produced it.
 | Line time, sustained 256-byte TLPs | 38 cclk cycles | 37.50 | bench test=workload, run P3's RTL |
 | Commit after the MAC beat | 150 cclk cycles | 147.5 | bench test=workload, run P3's RTL |
 | Key-store port waits | 0 | 0 | bench test=workload, run P3's RTL |
-| cclk setup at SS, placed | within 5% (-44 ps) before the tree | -49.3 ps, 54 endpoints (open) | run P3 |
+| cclk setup at SS, placed | within 5% (-44 ps) before the tree | -49.3 ps (P3), -54.5 ps (P4, CI) (open) | runs P3, P4 |
 | lclk, hclk setup at SS, placed | within 5% | +81.8 ps, +1,734.7 ps | run P3 |
 | Setup and hold in both modes, routed, SS and FF | 0 ps | not run | open |
 | cclk insertion / skew | 350 ps / 80 ps | no tree yet | open |
