@@ -44,11 +44,8 @@ module rkb_egress (
 
   logic [15:0]  block_valid;
   logic [127:0] block_data [16];
-  logic [127:0] line_select [4];
-  logic [127:0] tweak_select [4];
   logic [127:0] line_block [4];
   logic [127:0] tweak_block [4];
-  logic         line_full;
   logic [45:0]  line_addr [4];
   logic [3:0]   line_seq [4];
   logic [127:0] tweak_line [4];
@@ -108,28 +105,15 @@ module rkb_egress (
     logic [127:0] tweak;
     tweak = tweak_line[out_ptr];
     for (int j = 0; j < 4; j++) begin
-      tweak_select[j] = tweak;
-      tweak           = times_alpha(tweak);
+      tweak_block[j] = tweak;
+      tweak          = times_alpha(tweak);
     end
     case (out_ptr)
-      2'd1:    for (int j = 0; j < 4; j++) line_select[j] = block_data[4 + j];
-      2'd2:    for (int j = 0; j < 4; j++) line_select[j] = block_data[8 + j];
-      2'd3:    for (int j = 0; j < 4; j++) line_select[j] = block_data[12 + j];
-      default: for (int j = 0; j < 4; j++) line_select[j] = block_data[j];
+      2'd1:    for (int j = 0; j < 4; j++) line_block[j] = block_data[4 + j];
+      2'd2:    for (int j = 0; j < 4; j++) line_block[j] = block_data[8 + j];
+      2'd3:    for (int j = 0; j < 4; j++) line_block[j] = block_data[12 + j];
+      default: for (int j = 0; j < 4; j++) line_block[j] = block_data[j];
     endcase
-  end
-
-  // The line at out_ptr is copied every cycle, so the wide multiplexer ends
-  // in a register rather than at the port registers. The copy is one cycle
-  // behind out_ptr and the block buffers, and line_full tells when it holds
-  // the whole line.
-  always_ff @(posedge clk) begin
-    line_block  <= line_select;
-    tweak_block <= tweak_select;
-    if (rst)
-      line_full <= 1'b0;
-    else
-      line_full <= (block_valid[4*out_ptr +: 4] == 4'hF) & ~second_beat;
   end
 
   always_comb begin
@@ -143,7 +127,8 @@ module rkb_egress (
   // Mesh port: two beats a line, one credit a line
   // ==========================================================================
 
-  assign send_start = ~rst & ~second_beat & (credits != 8'd0) & line_full;
+  assign send_start = ~rst & ~second_beat & (credits != 8'd0) &
+                      (block_valid[4*out_ptr +: 4] == 4'hF);
 
   assign lb_free    = second_beat;
   assign sent_valid = second_beat;
