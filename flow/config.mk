@@ -107,3 +107,28 @@ export POST_GLOBAL_PLACE_TCL   = $(RKB_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL   = $(RKB_FLOW)/detail_place.tcl
 export HOLD_SLACK_MARGIN       = 10
 export SKIP_REPORT_METRICS     = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# LVT buffers only; the macros are attached after the tree at the taps of the
+# skew schedule, and timing is repaired once the constraints are read again.
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Clustered by buffer load, 7,063 free flops made 891 leaf clusters and a tree
+# 8 buffers deep. Clusters of 50 flops within 80 um take a level off the free
+# tree and the gated subtrees, and brought the latest flop from 670 to 606 ps
+# on the placed database of run P4 (clock-tree trials in runs/).
+export CTS_CLUSTER_SIZE       = 50
+export CTS_CLUSTER_DIAMETER   = 80
+export PRE_CTS_TCL            = $(RKB_FLOW)/cts_pre.tcl
+export POST_CTS_TCL           = $(RKB_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export RKB_SKEW_SCHEDULE      = $(RKB_FLOW)/skew_schedule.csv
+
+# ----------------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(RKB_FLOW)/global_route.tcl
+export PRE_FINAL_REPORT_TCL = $(RKB_FLOW)/final_report.tcl

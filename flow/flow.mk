@@ -1,10 +1,13 @@
 # ============================================================================
-# flow.mk -- synthesis, floorplan and placement of the rkb level
+# flow.mk -- the rkb level from synthesis to the final layout
 # ============================================================================
 
 RKB_ROOT    := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))..)
 RKB_WORK    ?= $(RKB_ROOT)/build/rkb
 RKB_THREADS ?= 6
+# Global placement did not converge on 8 threads (run P2); routing repeats
+# exactly at its own fixed count.
+RKB_ROUTE_THREADS ?= 10
 
 RKB_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(RKB_ROOT)/flow/config.mk \
@@ -12,7 +15,7 @@ RKB_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                NUM_CORES=$(RKB_THREADS)
 RKB_RESULTS  = $(RKB_WORK)/results/asap7/sepiolite_rkb/base
 
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place cts route finish
 
 synth:
 	$(RKB_ORFS) synth
@@ -22,3 +25,12 @@ floorplan: synth
 
 place: floorplan
 	$(RKB_ORFS) place
+
+cts: place
+	$(RKB_ORFS) cts
+
+route: cts
+	$(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) route
+
+finish: route
+	$(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) finish

@@ -1,0 +1,20 @@
+# ============================================================================
+# cts_pre.tcl -- clock wire model, macro clock pins held off the tree
+# ============================================================================
+
+source $::env(RKB_FLOW)/clock_taps.tcl
+
+# macro clock buffer and its delay at the slow corner
+set ::rkb_macro_clock_buffer    BUFx4_ASAP7_75t_L
+set ::rkb_macro_clock_buffer_ps 22.0
+
+# The platform's clock wire estimate (51 ohm/um) is for thin layers; the
+# tree's upper levels run on M6 and M7.
+set_wire_rc -clock -layer M6
+
+# The tree builder would give the macros a tree of their own, balanced apart
+# from the flops. Their clock pins are taken off here and attached by
+# cts_post.tcl at the taps that give the offsets of the skew schedule.
+detach_macro_clock_pins
+insert_root_buffers BUFx16f_ASAP7_75t_L
+resize_clock_gates ICGx1_ASAP7_75t_R ICGx3_ASAP7_75t_L
