@@ -206,8 +206,7 @@ North  ahb\_   hclk   4000         1800        4000 - 1800 - 120 = 2080  91    4
 
 Inputs are driven by BUFx2_ASAP7_75t_R. The east load is a channel wire to the
 mesh stop. Every output is driven directly by a flop, and the east port
-registers are placed within 30 um of the east edge, the width of the egress
-region on the scaled core.
+registers are placed within 20 um of the east edge.
 
 3.4 Crossings
 -------------
@@ -458,7 +457,7 @@ Hold buffer    84 to 136   HB0 to HB3 in two columns of two facing a central cha
 Engines        136 to 272  One tile of 45 um for each engine, with a column of two key-store
                            macros and a column of one, both facing the engine's channel
 Egress         272 to 298  XTS output whitening, line assembly, credit counter, mesh output
-                           registers within 30 um of the east edge
+                           registers within 20 um of the east edge
 =============  ==========  ===================================================================
 
 7.3 Macro Placement
@@ -730,7 +729,7 @@ Round loop at the SS corner                 Must close with SLVT at most 32% of 
                                             from skew. Before layout the S-box stage has +151 ps with LVT
                                             cells and -47 ps with RVT only (section 6.5).
 East port                                   283 ps inside the block for 338 pins at a 0.55-um pitch, with
-                                            the registers within 30 um of the edge
+                                            the registers within 20 um of the edge
 Commit latency                              147.5 cycles measured against 150, which holds only with GHASH
                                             idle at parse and the hash-subkey fetch never blocked
 Line time                                   37.50 cycles measured against 38, set by GHASH and the

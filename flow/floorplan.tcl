@@ -175,7 +175,7 @@ swap_scan_flops
 unset_case_analysis [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
-# Egress: mesh port registers within 30 um of the east edge
+# Egress: mesh port registers within 20 um of the east edge
 # ----------------------------------------------------------------------------
 
 # The east budget leaves about 283 ps between a port register's clock and
@@ -211,13 +211,12 @@ proc port_registers {pattern} {
 
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
-# The strip is the egress region's width on the scaled core.
 set strip [odb::dbRegion_create $block mesh_port_registers]
-odb::dbBox_create $strip [expr {[$core xMax] - round(30.0 * $dbu)}] [$core yMin] [$core xMax] [$core yMax]
+odb::dbBox_create $strip [expr {[$core xMax] - round(20.0 * $dbu)}] [$core yMin] [$core xMax] [$core yMax]
 $strip setRegionType INCLUSIVE
 set group [odb::dbGroup_create $strip mesh_port_registers]
 set registers [port_registers mesh_*]
 foreach inst $registers {
   $group addInst $inst
 }
-utl::info FLW 905 "[llength $registers] mesh port registers held within 30 um of the east edge."
+utl::info FLW 905 "[llength $registers] mesh port registers held within 20 um of the east edge."
