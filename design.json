@@ -84,7 +84,8 @@
       "+test=backtoback",
       "+test=reset_alone",
       "+test=reset_min",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=fence"
     ]
   },
   "spec": "doc/interface.rst",
