@@ -7,20 +7,22 @@ SIGNOFF_OUT    := build/signoff
 
 include flow/flow.mk
 include model/model.mk
+include scripts/checks.mk
+include scripts/scansim.mk
 
-.PHONY: ci selftest function early check-floorplan picture clean
+.PHONY: ci selftest function early check-floorplan picture signoff clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration: function, then the flow through placement
 # ----------------------------------------------------------------------------
 
-ci: selftest function early check-floorplan
+ci: selftest function xcheck xcheck-bad early check-floorplan
 
 selftest:
 	python3 model/rkb_model.py selftest
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(RKB_THREADS) --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(RKB_THREADS) --out $(SIGNOFF_OUT)/function
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RKB_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
@@ -28,6 +30,19 @@ early: place
 check-floorplan: place
 	openroad -exit -no_init scripts/check_floorplan.tcl
 	openroad -exit -no_init tests/cases/floorplan_bad.tcl
+
+# ----------------------------------------------------------------------------
+# Whole sign-off, outside CI: the final layout from a clean checkout, the
+# project's own checks with their bad-input tests, then every sign-off check
+# ----------------------------------------------------------------------------
+
+signoff: finish
+	status=0; \
+	for target in check-cells check-clock check-bad scan-shift scan-bad xcheck xcheck-bad; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -j $(RKB_THREADS) --out $(SIGNOFF_OUT)/whole || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Layout picture of the placed database, for runs/

@@ -28,6 +28,17 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Scan: the ports stand in the RTL tied off; the flow swaps the flops and
+# stitches the chains after global placement
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
