@@ -648,7 +648,9 @@ cclk alone     Every flop of the cclk domain is cleared: stream table, last comm
                last cycles before the reset either outcome can be reported. Beats of a
                TLP open at the reset are accepted and dropped once the link is up.
                An AHB transfer whose request has already been sent to cclk ends
-               with OKAY and ahb_hrdata 0 once the link is up again, and no write
+               with OKAY, at the latest once the link is up again. Its ahb_hrdata is
+               0 unless the read data reached hclk before the reset cleared it, which
+               can end the transfer while cclk is still in reset, and no write
                ended this way has an effect that outlasts the reset. The table-cache sweep
                runs after the reset.
 lclk alone     Ingress is cleared. Reports not yet given are lost, and no TLP accepted

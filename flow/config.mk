@@ -103,6 +103,10 @@ export MAX_ROUTING_LAYER = M7
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY           = 0.60
+# The routability loop of global placement diverged in runs P2, P4 and P5
+# (overflow back to 0.96 after every revert); without it placement converged
+# in 403 iterations (run P6).
+export GPL_ROUTABILITY_DRIVEN  = 0
 export POST_GLOBAL_PLACE_TCL   = $(RKB_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL   = $(RKB_FLOW)/detail_place.tcl
 export HOLD_SLACK_MARGIN       = 10

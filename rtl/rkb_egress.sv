@@ -44,18 +44,29 @@ module rkb_egress (
 
   logic [15:0]  block_valid;
   logic [127:0] block_data [16];
+  logic [127:0] line_select [4];
+  logic [127:0] tweak_select [4];
   logic [127:0] line_block [4];
   logic [127:0] tweak_block [4];
+  logic         line_full;
   logic [45:0]  line_addr [4];
   logic [3:0]   line_seq [4];
   logic [127:0] tweak_line [4];
 
+  logic         reset_q;
   logic [1:0]   out_ptr;
   logic         second_beat;
   logic         credit_in;
   logic [7:0]   credits;
   logic         send_start;
   logic [255:0] beat;
+
+  // The unit's own copy of the reset, a cycle later and placed among its
+  // registers: the block-wide reset tree took 280 ps ahead of the send
+  // enable of the mesh port registers.
+  always_ff @(posedge clk) begin
+    reset_q <= rst;
+  end
 
   // ==========================================================================
   // Line buffers: four lines of four blocks, one clock gate per block
@@ -82,7 +93,7 @@ module rkb_egress (
     assign block_data[s] = block_q;
 
     always_ff @(posedge clk) begin
-      if (rst)
+      if (reset_q)
         block_valid[s] <= 1'b0;
       else if (hit)
         block_valid[s] <= 1'b1;
@@ -105,15 +116,30 @@ module rkb_egress (
     logic [127:0] tweak;
     tweak = tweak_line[out_ptr];
     for (int j = 0; j < 4; j++) begin
-      tweak_block[j] = tweak;
-      tweak          = times_alpha(tweak);
+      tweak_select[j] = tweak;
+      tweak           = times_alpha(tweak);
     end
     case (out_ptr)
-      2'd1:    for (int j = 0; j < 4; j++) line_block[j] = block_data[4 + j];
-      2'd2:    for (int j = 0; j < 4; j++) line_block[j] = block_data[8 + j];
-      2'd3:    for (int j = 0; j < 4; j++) line_block[j] = block_data[12 + j];
-      default: for (int j = 0; j < 4; j++) line_block[j] = block_data[j];
+      2'd1:    for (int j = 0; j < 4; j++) line_select[j] = block_data[4 + j];
+      2'd2:    for (int j = 0; j < 4; j++) line_select[j] = block_data[8 + j];
+      2'd3:    for (int j = 0; j < 4; j++) line_select[j] = block_data[12 + j];
+      default: for (int j = 0; j < 4; j++) line_select[j] = block_data[j];
     endcase
+  end
+
+  // The line at out_ptr is copied every cycle, so the wide multiplexer ends
+  // in a register rather than at the port registers. The copy is one cycle
+  // behind out_ptr and the block buffers, and line_full tells when it holds
+  // the whole line.
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      line_block[j]  <= line_select[j];
+      tweak_block[j] <= tweak_select[j];
+    end
+    if (reset_q)
+      line_full <= 1'b0;
+    else
+      line_full <= (block_valid[4*out_ptr +: 4] == 4'hF) & ~second_beat;
   end
 
   always_comb begin
@@ -127,15 +153,14 @@ module rkb_egress (
   // Mesh port: two beats a line, one credit a line
   // ==========================================================================
 
-  assign send_start = ~rst & ~second_beat & (credits != 8'd0) &
-                      (block_valid[4*out_ptr +: 4] == 4'hF);
+  assign send_start = ~reset_q & ~second_beat & (credits != 8'd0) & line_full;
 
   assign lb_free    = second_beat;
   assign sent_valid = second_beat;
   assign sent_seq   = line_seq[out_ptr];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       out_ptr        <= 2'd0;
       second_beat    <= 1'b0;
       credit_in      <= 1'b0;

@@ -85,6 +85,8 @@ module rkb_ingress (
   logic [3:0]   done_write_view;
   logic [3:0]   done_read_sync;
   logic [7:0]   done_storage;
+  logic         done_pending;
+  logic         done_pending_commit;
   logic         report_fifo;
   logic         report_flush;
 
@@ -234,12 +236,23 @@ module rkb_ingress (
     .q   (done_read_sync)
   );
 
+  // A decision is written a cycle after it is pushed, so that the decision
+  // logic ends in a register next to it rather than at the storage across
+  // the core. The pending entry counts toward full.
+  always_ff @(posedge cclk) begin
+    if (cclk_rst | cclk_realign)
+      done_pending <= 1'b0;
+    else
+      done_pending <= done_push;
+    done_pending_commit <= done_commit;
+  end
+
   always_ff @(posedge cclk) begin
     if (cclk_realign) begin
       done_storage_write <= from_gray(done_read_sync);
       done_write_gray    <= done_read_sync;
     end
-    else if (~cclk_rst & done_push) begin
+    else if (~cclk_rst & done_pending) begin
       done_storage_write <= done_storage_write + 4'd1;
       done_write_gray    <= to_gray(done_storage_write + 4'd1);
     end
@@ -247,11 +260,11 @@ module rkb_ingress (
 
   // storage needs no reset: only entries below the write pointer are read
   always_ff @(posedge cclk) begin
-    if (~cclk_rst & done_push)
-      done_storage[done_storage_write[2:0]] <= done_commit;
+    if (~cclk_rst & done_pending)
+      done_storage[done_storage_write[2:0]] <= done_pending_commit;
   end
 
-  assign done_full = (done_storage_write - from_gray(done_read_sync)) >= 4'd8;
+  assign done_full = (done_storage_write + {3'd0, done_pending} - from_gray(done_read_sync)) >= 4'd8;
 
   rkb_sync #(
     .WIDTH (4)

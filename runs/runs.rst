@@ -15,9 +15,15 @@ P1   0143f05           detailed place         -103.6       -22.3        --      
 P2   3426ed4           global place, stopped  --           --           --            0.33 (GPL)  --   --              p2_no_convergence.rst
 P3   3426ed4 + parser  detailed place         -49.3        -0.68        -9.1 (ideal)  --          --   14,415 (synth)  p3_placement.rst
 P4   9ce6a9a           detailed place         -54.5        -0.80        -9.2 (ideal)  --          --   14,415 (synth)  p3_placement.rst
+P5   9c92b40           global place, failed   --           --           --            0.96 (GPL)  --   --              p5_placement_failed.rst
+                       in detailed place
+P6   9c92b40           detailed place         -69.0        -4.43        -10.2 (ideal) 0.098 (GPL) --   --              p6_placement.rst
+P7   this record       detailed place         -15.3        -0.027       -11.4 (ideal) --          --   --              p7_placement.rst
 ===  ================  =====================  ===========  ===========  ============  ==========  ===  ==============  =====================
 
 Run P4 is the CI flow (make ci, 6 threads) on a clean clone of commit
 9ce6a9a, the same RTL as P3. Its floorplan database differed from P3's
 (the checkout path is recorded in it), so placement did not repeat exactly,
 and cclk came out 5.2 ps worse on the same egress paths.
+
+Clock-tree trials T1 to T7 on run P4's placement are in cts_trials.rst.
