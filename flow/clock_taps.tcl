@@ -304,3 +304,82 @@ proc assign_trunk_rule {} {
   }
   utl::info FLW 936 "Trunk rule on $count clock nets."
 }
+
+# ----------------------------------------------------------------------------
+# Leaf balance: the tree builder left the gated and free leaves of cclk 140 ps
+# apart, which cost 12,782 hold buffers in run R1. Each leaf net whose flops
+# arrive early gets delay buffers ahead of its driver until its mean arrival
+# is near the late leaves.
+# ----------------------------------------------------------------------------
+
+proc leaf_means {clock} {
+  set sums [dict create]
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match fake* [get_property $cell ref_name]]} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict lappend sums $net [get_property $pin arrival_max_rise]
+  }
+  set means [dict create]
+  dict for {net arrivals} $sums {
+    dict set means $net [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  return $means
+}
+
+proc percentile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+
+proc insert_leaf_delay {net count cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  set input [[$driver getInst] findITerm A]
+  set upstream [$input getNet]
+  lassign [$driver getAvgXY] found x y
+  $input disconnect
+  for {set k 0} {$k < $count} {incr k} {
+    set index [incr ::rkb_delay_index]
+    set buffer [odb::dbInst_create $block $master leaf_delay_$index]
+    set output [odb::dbNet_create $block leaf_delay_net_$index]
+    $output setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $output
+    set upstream $output
+  }
+  $input connect $upstream
+  return $count
+}
+
+proc balance_leaves {clock cell step_ps margin_ps} {
+  set ::rkb_delay_index [expr {[info exists ::rkb_delay_index] ? $::rkb_delay_index : 0}]
+  foreach pass {1 2} {
+    estimate_parasitics -placement
+    set means [leaf_means $clock]
+    set target [percentile [dict values $means] 0.9]
+    set inserted 0
+    set nets 0
+    dict for {net mean} $means {
+      set count [expr {int(round(($target - $mean) / $step_ps))}]
+      if {$target - $mean > $margin_ps && $count > 0} {
+        incr inserted [insert_leaf_delay $net $count $cell]
+        incr nets
+      }
+    }
+    utl::info FLW 945 [format "Leaf balance pass %d on %s: target %.1f ps, %d delay buffers on %d leaf nets." \
+                         $pass $clock $target $inserted $nets]
+  }
+  estimate_parasitics -placement
+  set values [dict values [leaf_means $clock]]
+  utl::info FLW 946 [format "Leaf means of %s after balance: %.1f to %.1f ps." $clock \
+                       [percentile $values 0.0] [percentile $values 1.0]]
+}

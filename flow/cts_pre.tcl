@@ -4,9 +4,10 @@
 
 source $::env(RKB_FLOW)/clock_taps.tcl
 
-# macro clock buffer and its delay at the slow corner
+# macro clock buffer and its delay with its input wire at the slow corner
+# (run R1 placed the macro pins 30 to 50 ps late with 22 ps)
 set ::rkb_macro_clock_buffer    BUFx4_ASAP7_75t_L
-set ::rkb_macro_clock_buffer_ps 22.0
+set ::rkb_macro_clock_buffer_ps 55.0
 
 # The platform's clock wire estimate (51 ohm/um) is for thin layers; the
 # tree's upper levels run on M6 and M7.

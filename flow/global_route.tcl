@@ -1,7 +1,9 @@
 # ============================================================================
-# global_route.tcl -- clock trunk layers before global routing
+# global_route.tcl -- clock layers before global routing
 # ============================================================================
 
-# Nets that feed only tree buffers and macros route on M6 and M7; the leaf
-# nets to the flops keep the signal layers.
-set_routing_layers -clock M6-M7
+# Nets of the clock trees that feed no flop route on M4 to M7. Held to M6 and
+# M7 (run R1), the 104 trunk nets under their double-width rule and the
+# upper nets of the 148 gated subtrees took 206 tracks where 27 were free
+# beside the egress line buffers, and global routing did not clear.
+set_routing_layers -clock M4-M7

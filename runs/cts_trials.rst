@@ -37,7 +37,17 @@ wires loaded trunk nets built for a fanout of two (fanouts of 25 to 38, edges
 of 120 to 185 ps), the free flops moved to 535 ps, and the flops spread from
 299 to 744 ps. Gates need taps of their own in the trunk, not loads on it.
 
-T6 is the flow's setting for run R1. None of the trials meets the
+T6 is the flow's setting for run R1. After its tree, R1's timing repair
+found 11,592 hold misses and inserted 12,782 hold buffers, and left the worst
+hold at -113.8 ps at the fast corner: launches from the gated egress line
+buffers reached the free mesh port registers up to 140 ps late.
+
+T8 adds a leaf balance after T6's tree: every leaf net whose flops arrive
+more than 15 ps before the 90th percentile of the leaf means gets BUFx2
+delay buffers ahead of its driver, about 20 ps each, in two passes. It put
+2,985 buffers on 1,253 leaf nets, and the flops then arrive between 538 and
+600 ps (mean 559 ps): skew about 62 ps against the limit of 80, insertion
+still over 350. T8 is the setting of run R2. None of the trials meets the
 specification's 350 ps of insertion or 80 ps of skew: the free tree is a
 binary H-tree of eight or nine buffer levels of about 37 ps each, and a gated
 branch adds a clock gate and a subtree of three or four levels below the
