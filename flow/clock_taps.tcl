@@ -2,6 +2,9 @@
 # clock_taps.tcl -- macro clock pins at the taps of the skew schedule
 # ============================================================================
 
+# clock ports
+set ::rkb_clocks {cclk lclk hclk}
+
 # Table rows: group, instance pattern, pin, offset and tolerance in ps.
 proc read_skew_schedule {path} {
   set rows {}
@@ -44,12 +47,12 @@ proc detach_macro_clock_pins {} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      if {$net eq "NULL"} {
         continue
       }
-      set bterms [$net getBTerms]
+      set bterms [lmap bterm [$net getBTerms] {expr {[$bterm getName] in $::rkb_clocks ? $bterm : [continue]}}]
       if {[llength $bterms] != 1} {
-        utl::error FLW 934 "Macro clock net [$net getName] does not start at a port."
+        continue
       }
       lappend ::rkb_macro_clock_pins [list $iterm [[lindex $bterms 0] getName]]
       $iterm disconnect
@@ -68,7 +71,7 @@ proc insert_root_buffers {cell} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set margin [expr {[$block getDbUnitsPerMicron] * 2}]
-  foreach clock {cclk lclk hclk} {
+  foreach clock $::rkb_clocks {
     set bterm [$block findBTerm $clock]
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
@@ -290,12 +293,8 @@ proc assign_trunk_rule {} {
   set rule [$block findNonDefaultRule RKB_CLOCK_TRUNK]
 
   set count 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    foreach tree_net [clock_tree_nets $net] {
+  foreach clock $::rkb_clocks {
+    foreach tree_net [clock_tree_nets [clock_root_net $clock]] {
       if {![leaf_net $tree_net]} {
         $tree_net setNonDefaultRule $rule
         incr count
