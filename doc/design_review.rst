@@ -133,8 +133,12 @@ their test argument. Runs marked as later have not been run yet.
        insertion against 350 ps.
      - Medium
      - LVT clock buffers and a trunk on M6 and M7 under a wide non-default
-       rule, for 250 to 300 ps of nominal insertion.
-     - clock tree script on the routed tree (later run)
+       rule, for 250 to 300 ps of nominal insertion. Not met as planned: a
+       buffer beside the pin took 110 ps off, but the tree stays 500 to
+       560 ps deep, and the trunk routes on M4 to M7 because M6 and M7 alone
+       overflowed (runs/cts_trials.rst, runs/r1_route_stopped.rst).
+     - scripts/check_clock.tcl on run R2's routed tree (open: insertion over
+       350 ps)
    * - R12
      - Two engines give 54.75 cycles a line and a core too short for two
        stacked 84-um macros. Four engines need about 343 um of regions in a

@@ -716,6 +716,31 @@ that, 150,000, allowed at synthesis. ENGINES stays at 3, because 2 misses the
 throughput target and 4 moves further from the estimate. The outline is sized
 from the measured cell area, as section 7.1 describes.
 
+11.1 Frozen RTL
+---------------
+
+The RTL is frozen at commit 08d0f3a. Its scan netlist, the floorplan
+database of run P7, measures as follows:
+
+==================================  ===========================================
+Item                                Frozen RTL, run P7
+==================================  ===========================================
+Standard cells after the scan swap  114,256
+Standard-cell area                  16,447.3 um2
+Macro area                          20,786.3 um2
+Core at 52%, 1.6:1                  (16,447.3 + 20,786.3) / 0.52 = 71,603 um2,
+                                    338.5 x 211.5 um
+Die with 2.16-um margins            342.8 x 215.9 um
+Core in the flow                    337.8 x 209.5 um, sized from the 16,035 um2
+                                    of run P1's scan netlist
+Starting utilization in the flow    52.6%
+==================================  ===========================================
+
+The flow's outline was sized from the scan netlist of run P1 (RKB_CELL_AREA =
+16,035 um2), and the frozen netlist starts at 52.6% in it rather than 52.0%.
+The outline of the routed runs stays at 342.144 x 213.840 um so that they
+repeat from the committed flow.
+
 
 12. Risks
 =========

@@ -135,4 +135,7 @@ export RKB_SKEW_SCHEDULE      = $(RKB_FLOW)/skew_schedule.csv
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(RKB_FLOW)/global_route.tcl
+# Overflow left after the extra rounds goes to detailed routing rather than
+# stopping the flow; the global route report gives its figure.
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_FINAL_REPORT_TCL = $(RKB_FLOW)/final_report.tcl
