@@ -20,48 +20,65 @@ and a record of each run that decided something.
 
 ## Status
 
-**Not signed off.** The RTL, the self-checking bench, the reference model, the
-protocol models and the flow through placement exist and pass their checks.
-The clock tree with the skew schedule, routing, GDS, the hand-off views and
-the whole `signoff run` do not exist yet, so every target that needs them is
-open. RTL freeze has not been declared. Placed cclk timing misses the 5%
-bound of the trial netlist by 5.3 ps on the egress line multiplexer (runs/
-p3_placement.rst); it is listed in signoff/pending.
+**Not signed off.** RTL freeze is declared at commit 08d0f3a: from there on,
+an RTL change needs a reason from a report, a review or a failing test. The
+frozen netlist's size and outline are in doc/plan.rst, section 11.1.
+
+Closed: the specification, reference model, protocol models, RTL, bench (ten
+runs, coverage 100% of lines and 99.85% of branches, mutants caught), the
+constraints of both modes, the flow through placement with placed timing
+within 5% of every period (run P7), and the clock-domain crossings. The
+project's own checks (cells, utilization, hold buffers, clock tree against
+the skew schedule, scan shift simulation, four-state reset simulation) exist,
+each with a bad-input test, and `make signoff` runs them with the whole
+sign-off.
+
+Open: the routed run R2 (placement of run P7, clock tree with leaf balance,
+global route with a 15% track reserve) is in progress; the whole `signoff
+run` in both modes has not been run on a routed database yet. cclk insertion
+is about 530 ps at SS after the tree, over the 350 ps limit, and the clock
+trunk routes on M4 to M7, not on M6 and M7 alone (runs/cts_trials.rst,
+runs/r1_route_stopped.rst).
 
 The table gives each target of the specification against the latest figure,
 with the run and commit that produced it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Line time, sustained 256-byte TLPs | 38 cclk cycles | 37.50 | bench test=workload, run P3's RTL |
-| Commit after the MAC beat | 150 cclk cycles | 147.5 | bench test=workload, run P3's RTL |
-| Key-store port waits | 0 | 0 | bench test=workload, run P3's RTL |
-| cclk setup at SS, placed | within 5% (-44 ps) before the tree | -49.3 ps (P3), -54.5 ps (P4, CI) (open) | runs P3, P4 |
-| lclk, hclk setup at SS, placed | within 5% | +81.8 ps, +1,734.7 ps | run P3 |
+| Line time, sustained 256-byte TLPs | 38 cclk cycles | 37.53 | bench test=workload, 08d0f3a |
+| Commit after the MAC beat | 150 cclk cycles | 148.6 | bench test=workload, 08d0f3a |
+| Key-store port waits | 0 | 0 | bench test=workload, 08d0f3a |
+| cclk setup at SS, placed | within 5% (-44 ps) before the tree | -15.3 ps | run P7, 08d0f3a |
+| lclk, hclk setup at SS, placed | within 5% | +145.1 ps, +1,725.6 ps | run P7 |
+| Setup at SS after the tree and repair | 0 ps | +0.5 ps | run R2, clock-tree stage |
+| Hold at FF after the tree and repair | 0 ps | -42.2 ps, 13,669 hold buffers (open) | run R2, clock-tree stage |
 | Setup and hold in both modes, routed, SS and FF | 0 ps | not run | open |
-| cclk insertion / skew | 350 ps / 80 ps | no tree yet | open |
-| Deliberate offsets | within 120 ps | no tree yet | open |
-| Hold buffers | 10% of std-cell area | no tree yet | open |
-| SLVT share | 32% of cells | 10.5% after placement | run P3 |
-| Outline | 1.6:1 at 52% | 1.600:1, 52.1% | run P1 |
+| cclk insertion / skew | 350 ps / 80 ps | leaf means 511 to 563 ps at SS, estimated (open) | run R2, clock-tree stage |
+| Deliberate offsets | within 120 ps | none; every macro at nominal within 4 to 28 ps | run R2, doc/skew_schedule.rst |
+| Hold buffers | 10% of std-cell area | not measured on a routed database | open |
+| SLVT share | 32% of cells | 10.5% after placement | run P7 |
+| Outline | 1.6:1 at 52% | 1.600:1, 52.6% with the frozen netlist | doc/plan.rst 11.1 |
 | Signal layers | M1 to M7, M8/M9 power | set in the flow, not routed | open |
 | Static IR drop | 3% per rail | not run | open |
-| Cell count | about 50,000 (estimate) | 113,098 at synthesis | run P3 |
-| Mutants | 85% / 70% | PASS | signoff --only mutants, 3426ed4 |
+| Cell count | about 50,000 (estimate) | 114,256 after the scan swap | run P7 |
+| Coverage | 90% lines and branches | 100% / 99.85% | signoff --only coverage, f7eabaf |
+| Mutants | 85% / 70% | 29 of 30, 19 of 20 | signoff --only mutants, f7eabaf |
 
 ## Test
 
     make ci
 
 This runs the reference model's selftest, `signoff run --only
-lock,design,bench,mutants`, the flow through placement, `signoff run --early`
-on the placed database, and the floorplan check with its bad-input case.
-It takes about 40 minutes on 8 threads, over the 20 minutes aimed at, most of
-it in global placement. `make model` runs the two Murphi models (outside CI).
+lock,design,bench,mutants,coverage`, the four-state reset simulation with its
+bad-input case, the flow through placement, `signoff run --early` on the
+placed database, and the floorplan check with its bad-input case. It takes
+about 45 minutes, over the 20 minutes aimed at. `make model` runs the two
+Murphi models and `make signoff` builds the final layout and runs the
+project's own checks and the whole sign-off (both outside CI).
 
 ## Tools
 
 `signoff`, the sign-off command installed on the machine, is required; only
 its SIGNOFF PASS counts as signed off. The flow also needs
-OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, OpenROAD, Verilator, KLayout and
-Python 3. `make model` needs the Debian package rumur and a C compiler.
+OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, OpenROAD, Verilator, Icarus
+Verilog, KLayout and Python 3. `make model` needs the Debian package rumur and a C compiler.
