@@ -7,7 +7,7 @@ RKB_WORK    ?= $(RKB_ROOT)/build/rkb
 RKB_THREADS ?= 6
 # Global placement did not converge on 8 threads (run P2); routing repeats
 # exactly at its own fixed count.
-RKB_ROUTE_THREADS ?= 10
+RKB_ROUTE_THREADS ?= 14
 
 RKB_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(RKB_ROOT)/flow/config.mk \
