@@ -10,7 +10,7 @@ include model/model.mk
 include scripts/checks.mk
 include scripts/scansim.mk
 
-.PHONY: ci selftest function early check-floorplan picture signoff clean
+.PHONY: ci selftest function early check-floorplan picture picture-final signoff clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration: function, then the flow through placement
@@ -45,12 +45,15 @@ signoff: finish
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Layout picture of the placed database, for runs/
+# Layout pictures of the placed and the final database, for runs/
 # ----------------------------------------------------------------------------
 
 picture: place
 	RKB_ODB=$(RKB_RESULTS)/3_place.odb RKB_DEF=build/rkb/3_place.def openroad -exit -no_init scripts/write_def.tcl
 	klayout -zz -r scripts/layout_picture.py -rd def=build/rkb/3_place.def -rd png=build/rkb/3_place.png
+
+picture-final: finish
+	klayout -zz -r scripts/layout_picture.py -rd def=$(RKB_RESULTS)/6_final.def -rd png=build/rkb/6_final.png
 
 clean:
 	rm -rf build/rkb build/signoff build/model

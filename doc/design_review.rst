@@ -135,8 +135,9 @@ their test argument. Runs marked as later have not been run yet.
      - LVT clock buffers and a trunk on M6 and M7 under a wide non-default
        rule, for 250 to 300 ps of nominal insertion. Not met as planned: a
        buffer beside the pin took 110 ps off, but the tree stays 500 to
-       560 ps deep, and the trunk routes on M4 to M7 because M6 and M7 alone
-       overflowed (runs/cts_trials.rst, runs/r1_route_stopped.rst).
+       560 ps deep, and the trunk routes on M4 to M7 without a non-default
+       rule because M6 and M7 alone overflowed and the rule stalled global
+       routing (runs/cts_trials.rst, runs/r1_route_stopped.rst, runs R2).
      - scripts/check_clock.tcl on run R2's routed tree (open: insertion over
        350 ps)
    * - R12

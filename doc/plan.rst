@@ -516,6 +516,16 @@ buffers and runs its trunk and top levels on M6 and M7 under a wide non-default
 rule, for a nominal insertion of about 250 to 300 ps. The lclk and hclk trees
 are small, carry no offsets and meet their own budgets at the ports.
 
+As built, the tree differs from this plan. A BUFx16f beside each clock pin
+drives the tree, the 148 clock gates are ICGx3 in LVT, the tree builder
+clusters up to 50 flops within 80 um, and a leaf balance then delays the
+early leaves with BUFx2 chains until every leaf's flops arrive within about
+50 ps of the late ones. The nets of the trees that feed no flop route on M4
+to M7 without a non-default rule: on M6 and M7 alone they overflowed, and
+under rules the global router stalled (runs R1 and R2). Nominal insertion is
+about 530 ps at SS and 311 ps at FF after the tree, so the 350 ps limit is
+missed at SS; the clock-tree trials are in the runs folder.
+
 8.3 Skew Schedule
 -----------------
 

@@ -274,37 +274,6 @@ proc report_macro_clock_arrivals {} {
 }
 
 # ----------------------------------------------------------------------------
-# Trunk rule: double width and spacing on M6 and M7 for the nets that feed
-# only tree buffers and macros; the global router keeps them on M6 and M7.
-# ----------------------------------------------------------------------------
-
-proc assign_trunk_rule {} {
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set widths {}
-  set spacings {}
-  foreach name {M6 M7} {
-    set layer [$tech findLayer $name]
-    set units [expr {double([$tech getDbUnitsPerMicron])}]
-    lappend widths $name [expr {2 * [$layer getWidth] / $units}]
-    lappend spacings $name [expr {2 * [$layer getSpacing] / $units}]
-  }
-  create_ndr -name RKB_CLOCK_TRUNK -width $widths -spacing $spacings
-  set rule [$block findNonDefaultRule RKB_CLOCK_TRUNK]
-
-  set count 0
-  foreach clock $::rkb_clocks {
-    foreach tree_net [clock_tree_nets [clock_root_net $clock]] {
-      if {![leaf_net $tree_net]} {
-        $tree_net setNonDefaultRule $rule
-        incr count
-      }
-    }
-  }
-  utl::info FLW 936 "Trunk rule on $count clock nets."
-}
-
-# ----------------------------------------------------------------------------
 # Leaf balance: the tree builder left the gated and free leaves of cclk 140 ps
 # apart, which cost 12,782 hold buffers in run R1. Each leaf net whose flops
 # arrive early gets delay buffers ahead of its driver until its mean arrival

@@ -1,12 +1,11 @@
 # ============================================================================
-# cts_post.tcl -- macro taps, trunk rule, constraints again, repair
+# cts_post.tcl -- leaf balance, macro taps, constraints again, repair
 # ============================================================================
 
 # Early leaves get delay buffers ahead of their drivers, 20 ps a buffer
 # at the slow corner, until their flops are within 15 ps of the late leaves.
 balance_leaves cclk BUFx2_ASAP7_75t_L 20.0 15.0
 attach_macro_clock_pins $::env(RKB_SKEW_SCHEDULE)
-assign_trunk_rule
 
 # Port budgets now count from the built tree's mean arrival.
 set ::clock_tree_built 1

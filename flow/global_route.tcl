@@ -1,6 +1,16 @@
 # ============================================================================
-# global_route.tcl -- clock layers and track reserve before global routing
+# global_route.tcl -- clock layers, rules and track reserve before routing
 # ============================================================================
+
+# Clock nets route without non-default rules. Congested, the global router
+# drops such a rule one net at a time and starts 30 more rounds for each;
+# run R2 had 733 nets under rules (the double-width trunk rule and the tree
+# builder's own) and began that loop after its first 30 rounds.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 
 # Nets of the clock trees that feed no flop route on M4 to M7. Held to M6 and
 # M7 (run R1), the 104 trunk nets under their double-width rule and the
