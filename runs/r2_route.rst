@@ -1,0 +1,68 @@
+===========================================
+Run R2: Clock Tree, Routing and Final Layout
+===========================================
+
+The first run to the final layout: run P7's placed database (the frozen RTL
+of commit 08d0f3a), the clock-tree stage with the leaf balance of trial T8,
+global routing, detailed routing on M1 to M7, fill and the GDS, on 10 threads
+up to the clock tree and 14 threads from global routing on.
+
+1. Clock Tree
+=============
+
+From the stage's reports and from scripts/check_clock.tcl and
+scripts/check_cells.tcl on the stage's database (parasitics estimated from
+placement):
+
+=============================  =============================================
+Item                           Run R2, after the tree
+=============================  =============================================
+Leaf balance                   2,623 BUFx2 on 1,067 leaf nets; leaf means
+                               511 to 563 ps at SS
+Macro clock pins               23 pins, 4 to 28 ps after nominal (tolerance
+                               40 ps)
+cclk insertion, SS / FF        563.1 ps (fail, limit 350) / 338.5 ps
+cclk skew, SS / FF             55.8 ps / 48.5 ps (limit 80)
+Largest clock-pin edge, SS     151.8 ps, on leaves of 50 flops and on the
+                               gated counter-window subtrees
+Setup WNS after repair         +0.5 ps, all corners
+Hold WNS / TNS after repair    -42.2 ps / -15.6 ns, fast corner
+Hold buffers                   13,669, 996.5 um2 (5.5% of 18,252 um2)
+SLVT share                     9.2% of 132,804 cells
+Utilization                    55.2% (cells and macros over the core)
+=============================  =============================================
+
+2. Global Route
+===============
+
+Three attempts, each stopped on what the one before showed:
+
+* The platform's 25% track reserve: 3,381 gcells over at the fifth extra
+  round, 1,043 at the fifteenth, in the engine and hold-buffer channels.
+  Stopped.
+* A 15% reserve: 536 gcells over at round 15 and about 300 at rounds 20 and
+  25; after round 30 the router began to drop the non-default rules of the
+  733 clock nets that had one, one net per further 30 rounds. Stopped.
+* The 15% reserve with every clock net's rule cleared: no overflow on any
+  layer after 15 extra rounds; 1,566,335 um of wire on 134,205 nets,
+  1,196,608 vias, 11 min 52 s.
+
+============  ===========  ===========  ===========
+Layer         Resource     Demand       Usage
+============  ===========  ===========  ===========
+M2            1,538,170    480,121      31.2%
+M3            1,975,222    733,079      37.1%
+M4            1,551,468    334,540      21.6%
+M5            1,767,560    400,192      22.6%
+M6            1,312,441    255,029      19.4%
+M7            1,543,357    60,294       3.9%
+============  ===========  ===========  ===========
+
+After that global route, setup read -171.3 ps (TNS -16.7 ns, 3,221
+endpoints) on the global-route parasitics, mostly clock-gate enables, whose
+gates take their clock ahead of the flops they feed, and the egress and hold
+registers. Repair took it to -61.1 ps in 8 minutes and then made no progress
+in 20 more (worst endpoint the report stage's pending commit in ingress). The
+run was stopped and global routing run again without repair on its
+parasitics (SKIP_INCREMENTAL_REPAIR = 1), to reach the routed layout in this
+session; routed timing is read from the final database.
