@@ -37,22 +37,22 @@ nominal insertion.
 ===============
 
 The first schedule rested on the macro read paths being the long ones. The
-placed database of run P4 (commit 4192a8d, SS corner, ideal clocks) gives the
+placed database of run P4 (commit 9ce6a9a, SS corner, ideal clocks) gives the
 following worst setup slack on each side of each macro group, over every macro
 of the group:
 
-===========  ======================  ======================  =========================
-Group        From the macro (read)   Into the macro          Worst endpoint
+===========  ======================  ========================  =========================
+Group        From the macro (read)   Into the macro            Worst endpoint
                                      (address, data, enable)
-===========  ======================  ======================  =========================
-HB0 to HB3   +477 to +530 ps         +164 to +264 ps         XTS staging registers;
-                                                             bank address
-TC0, TC1     +327 to +335 ps         +134 to +145 ps         Ownership result; chip
-                                                             enable
-KSe.0 to     +244 to +349 ps         +84 to +159 ps          Engine state register;
-KSe.2                                                        round-key address
-XB0 to XB3   +329 ps and more        Written on lclk         Stream head registers
-===========  ======================  ======================  =========================
+===========  ======================  ========================  =========================
+HB0 to HB3   +477 to +530 ps         +164 to +264 ps           XTS staging registers;
+                                                               bank address
+TC0, TC1     +327 to +335 ps         +134 to +145 ps           Ownership result; chip
+                                                               enable
+KSe.0 to     +244 to +349 ps         +84 to +159 ps            Engine state register;
+KSe.2                                                          round-key address
+XB0 to XB3   +329 ps and more        Written on lclk           Stream head registers
+===========  ======================  ========================  =========================
 
 Every read path has more than 240 ps to spare, and every path into a macro has
 less than the read side. Clocking HB or TC 100 ps early would take 100 ps from

@@ -8,26 +8,26 @@ before. Arrivals are cclk arrivals at the 18,185 cclk flop clock pins, slow
 corner, placement-estimated parasitics with the clock wire model of M6, from
 a script that traces the latest and earliest clock paths buffer by buffer.
 
-====  ==========================================  =========  ==========  =========  =============================================
-Trial Change                                      Min (ps)   Mean (ps)   Max (ps)   What the traced paths showed
-====  ==========================================  =========  ==========  =========  =============================================
-T1    Stock tree, clusters by buffer load, LVT    425        506.5       614.5      153 ps from the port to the first buffer: the
-      BUFx4/x8/x12, macro pins on leaf nets                                         port driver's wire to the middle of the sinks.
-                                                                                    891 leaf clusters, 9 levels on the free tree
-T2    BUFx16f beside each clock pin, clusters     611        683.5       775.4      Root buffer at 46 ps; the balancing now adds a
-      of 60                                                                         chain of delay buffers for the gated branches,
-                                                                                    whose ICGx1 RVT gates take 165 ps with a 343 ps
-                                                                                    edge
-T3    T2 without insertion-delay balancing        349        552.9       1,317      Free flops 340 to 440 ps, gated flops 500 to
-                                                                                    660 ps; a macro pin fed from a leaf net 880 ps
-                                                                                    late
-T4    Clusters of 30 within 60 um, clock gates    463        529.1       669.8      Gated branches near the free ones; each macro
-      resized to ICGx3 LVT, a buffer at each                                        buffer fed from a trunk net
-      macro clock pin
-T5    T4 without insertion-delay balancing        364        510.7       678.7      Bimodal again: free 364 to 440, gated 500 to 680
-T6    T4 with clusters of 50 within 80 um         463        529.5       606.3      One level less on the free tree and the gated
-                                                                                    subtrees; the spread narrows to 143 ps
-====  ==========================================  =========  ==========  =========  =============================================
+=====  ==========================================  =========  ==========  =========  =============================================
+Trial  Change                                      Min (ps)   Mean (ps)   Max (ps)   What the traced paths showed
+=====  ==========================================  =========  ==========  =========  =============================================
+T1     Stock tree, clusters by buffer load, LVT    425        506.5       614.5      153 ps from the port to the first buffer: the
+       BUFx4/x8/x12, macro pins on leaf nets                                         port driver's wire to the middle of the sinks.
+                                                                                     891 leaf clusters, 9 levels on the free tree
+T2     BUFx16f beside each clock pin, clusters     611        683.5       775.4      Root buffer at 46 ps; the balancing now adds a
+       of 60                                                                         chain of delay buffers for the gated branches,
+                                                                                     whose ICGx1 RVT gates take 165 ps with a 343 ps
+                                                                                     edge
+T3     T2 without insertion-delay balancing        349        552.9       1,317      Free flops 340 to 440 ps, gated flops 500 to
+                                                                                     660 ps; a macro pin fed from a leaf net 880 ps
+                                                                                     late
+T4     Clusters of 30 within 60 um, clock gates    463        529.1       669.8      Gated branches near the free ones; each macro
+       resized to ICGx3 LVT, a buffer at each                                        buffer fed from a trunk net
+       macro clock pin
+T5     T4 without insertion-delay balancing        364        510.7       678.7      Bimodal again: free 364 to 440, gated 500 to 680
+T6     T4 with clusters of 50 within 80 um         463        529.5       606.3      One level less on the free tree and the gated
+                                                                                     subtrees; the spread narrows to 143 ps
+=====  ==========================================  =========  ==========  =========  =============================================
 
 T7 (not in the table) tried the next step by script: each clock gate drove
 leaf buffers of up to 32 flops placed by clustering, the tree was built for

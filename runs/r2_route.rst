@@ -1,8 +1,8 @@
-===========================================
-Run R2: Clock Tree, Routing and Final Layout
-===========================================
+============================================
+Run R2: Clock Tree and Routing, Stopped
+============================================
 
-The first run to the final layout: run P7's placed database (the frozen RTL
+The first run toward the final layout: run P7's placed database (the frozen RTL
 of commit 08d0f3a), the clock-tree stage with the leaf balance of trial T8,
 global routing, detailed routing on M1 to M7, fill and the GDS, on 10 threads
 up to the clock tree and 14 threads from global routing on.
@@ -66,3 +66,34 @@ in 20 more (worst endpoint the report stage's pending commit in ingress). The
 run was stopped and global routing run again without repair on its
 parasitics (SKIP_INCREMENTAL_REPAIR = 1), to reach the routed layout in this
 session; routed timing is read from the final database.
+
+3. Detailed Route, Stopped
+==========================
+
+The second global route (no overflow, 17 min 10 s with pin access) went on to
+detailed routing on 14 threads. Pin access took 10 minutes and the first
+optimization round 19 minutes, ending with 56,187 violations at 42 GB of
+memory. The run was stopped in the second round. It should not have been
+started: the flow's own rule is to route in detail only with timing nearly
+met, and setup stood at -171 ps on the global-route parasitics, with repair
+stalled at -61 ps. No routed database, fill or GDS exists from this run.
+
+4. What Limits Timing after the Tree
+====================================
+
+The endpoints that the stalled repair worked on, from its log:
+
+* u_ingress/done_pending_commit (165 of the logged rounds): the stream
+  decision reaches the report stage's pending register, which the placer
+  put beside the storage at the west edge rather than beside the decision
+  logic. The register belongs at the source, in the stream unit.
+* Clock-gate enables (u_stream count gates, u_pool staged gate, engine next
+  gates): each gate takes its clock 100 to 150 ps before the flops it feeds,
+  because the leaf balance delays the leaves below the gate and not the gate.
+  Balancing a gate's leaves by delay ahead of the gate would give the enable
+  that time back.
+* Egress line copy (tweak_block) and mesh address registers, hold-buffer
+  records and key expansion registers, by 10 to 40 ps.
+
+These are the changes for the next routed run, with repair on global-route
+parasitics judged before detailed routing starts.
