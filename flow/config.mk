@@ -138,7 +138,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(RKB_FLOW)/global_route.tcl
 # Overflow left after the extra rounds goes to detailed routing rather than
 # stopping the flow; the global route report gives its figure.
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-# Setup repair on global-route parasitics took run R2 from -171 ps to -61 ps
+# Setup repair on global-route parasitics took run R2 from -252 ps to -61 ps
 # in 8 minutes and then made no progress in 20 more; the run goes to detailed
 # routing as it stands, and the routed timing is the figure.
 export SKIP_INCREMENTAL_REPAIR = 1

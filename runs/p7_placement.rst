@@ -32,6 +32,9 @@ meet theirs. The worst cclk path is the egress line pointer into the
 line-copy registers (out_ptr to tweak_block), -15.3 ps; the reset tree and
 the report storage paths of run P6 are gone.
 
+.. image:: p7_place.png
+   :width: 600
+
 2. Decision
 ===========
 

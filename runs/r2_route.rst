@@ -58,9 +58,9 @@ M6            1,312,441    255,029      19.4%
 M7            1,543,357    60,294       3.9%
 ============  ===========  ===========  ===========
 
-After that global route, setup read -171.3 ps (TNS -16.7 ns, 3,221
-endpoints) on the global-route parasitics, mostly clock-gate enables, whose
-gates take their clock ahead of the flops they feed, and the egress and hold
+After that global route, setup read -252.5 ps (TNS -161.8 ns over 3,221
+endpoints) on the global-route parasitics, worst at clock-gate enables, whose
+gates take their clock ahead of the flops they feed, then the egress and hold
 registers. Repair took it to -61.1 ps in 8 minutes and then made no progress
 in 20 more (worst endpoint the report stage's pending commit in ingress). The
 run was stopped and global routing run again without repair on its
@@ -75,7 +75,7 @@ detailed routing on 14 threads. Pin access took 10 minutes and the first
 optimization round 19 minutes, ending with 56,187 violations at 42 GB of
 memory. The run was stopped in the second round. It should not have been
 started: the flow's own rule is to route in detail only with timing nearly
-met, and setup stood at -171 ps on the global-route parasitics, with repair
+met, and setup stood at -252.5 ps on the global-route parasitics, with repair
 stalled at -61 ps. No routed database, fill or GDS exists from this run.
 
 4. What Limits Timing after the Tree

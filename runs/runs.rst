@@ -8,21 +8,21 @@ specification's uncertainty, from the placed database with estimated
 parasitics and ideal clocks until the tree exists. A dash marks a figure that
 the stage reached does not give yet.
 
-===  ================  =====================  ===========  ===========  =============  ===========  ======  ==============  =======================
-Run  RTL commit        Stage reached          cclk WNS ps  cclk TNS ns  Hold ps        Overflow     DRC     Std-cell um2    Record
-===  ================  =====================  ===========  ===========  =============  ===========  ======  ==============  =======================
-P1   0143f05           detailed place         -103.6       -22.3        --             --           --      16,105 (scan)   p1_placement.rst
-P2   3426ed4           global place, stopped  --           --           --             0.33 (GPL)   --      --              p2_no_convergence.rst
-P3   3426ed4 + parser  detailed place         -49.3        -0.68        -9.1 (ideal)   --           --      14,415 (synth)  p3_placement.rst
-P4   9ce6a9a           detailed place         -54.5        -0.80        -9.2 (ideal)   --           --      14,415 (synth)  p3_placement.rst
-P5   9c92b40           global place, failed   --           --           --             0.96 (GPL)   --      --              p5_placement_failed.rst
+===  ================  =====================  ============  ============  =============  ===========  ======  ==============  =======================
+Run  RTL commit        Stage reached          cclk WNS ps   cclk TNS ns   Hold ps        Overflow     DRC     Std-cell um2    Record
+===  ================  =====================  ============  ============  =============  ===========  ======  ==============  =======================
+P1   0143f05           detailed place         -103.6        -22.3         --             --           --      16,105 (scan)   p1_placement.rst
+P2   3426ed4           global place, stopped  --            --            --             0.33 (GPL)   --      --              p2_no_convergence.rst
+P3   3426ed4 + parser  detailed place         -49.3         -0.68         -9.1 (ideal)   --           --      14,415 (synth)  p3_placement.rst
+P4   9ce6a9a           detailed place         -54.5         -0.80         -9.2 (ideal)   --           --      14,415 (synth)  p3_placement.rst
+P5   9c92b40           global place, failed   --            --            --             0.96 (GPL)   --      --              p5_placement_failed.rst
                        in detailed place
-P6   9c92b40           detailed place         -69.0        -4.43        -10.2 (ideal)  0.098 (GPL)  --      --              p6_placement.rst
-P7   08d0f3a           detailed place         -15.3        -0.027       -11.4 (ideal)  --           --      --              p7_placement.rst
-R1   9ce6a9a           global route, stopped  +0.5 (tree)  0.0 (tree)   -113.8 (tree)  870 gcells   --      --              r1_route_stopped.rst
-R2   08d0f3a           detailed route,        -171 (GRT)   -16.7 (GRT)  -42.2 (tree)   0            56,187  18,252 (tree)   r2_route.rst
+P6   9c92b40           detailed place         -69.0         -4.43         -10.2 (ideal)  0.098 (GPL)  --      --              p6_placement.rst
+P7   08d0f3a           detailed place         -15.3         -0.027        -11.4 (ideal)  --           --      --              p7_placement.rst
+R1   9ce6a9a           global route, stopped  +0.5 (tree)   0.0 (tree)    -113.8 (tree)  870 gcells   --      --              r1_route_stopped.rst
+R2   08d0f3a           detailed route,        -252.5 (GRT)  -161.8 (GRT)  -42.2 (tree)   0            56,187  18,252 (tree)   r2_route.rst
                        stopped in round 2
-===  ================  =====================  ===========  ===========  =============  ===========  ======  ==============  =======================
+===  ================  =====================  ============  ============  =============  ===========  ======  ==============  =======================
 
 Run P4 is the CI flow (make ci, 6 threads) on a clean clone of commit
 9ce6a9a, the same RTL as P3. Its floorplan database differed from P3's

@@ -11,7 +11,7 @@ block with 19 SRAM macros and three AES round engines (ENGINES = 3) at
 1.125 GHz, built from SystemVerilog with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Placed layout, run P3](runs/p3_place.png)
+![Placed layout, run P7 (commit 08d0f3a)](runs/p7_place.png)
 
 The specification is doc/plan.rst (design, floorplan, clocking, size) and
 doc/interface.rst (ports, formats, registers, resets). doc/design_review.rst
@@ -33,11 +33,14 @@ the skew schedule, scan shift simulation, four-state reset simulation) exist,
 each with a bad-input test, and `make signoff` runs them with the whole
 sign-off.
 
-Open: the routed run R2 (placement of run P7, clock tree with leaf balance,
-global route with a 15% track reserve) is in progress; the whole `signoff
-run` in both modes has not been run on a routed database yet. cclk insertion
-is about 530 ps at SS after the tree, over the 350 ps limit, and the clock
-trunk routes on M4 to M7, not on M6 and M7 alone (runs/cts_trials.rst,
+Open: no routed database, GDS or whole `signoff run` exists yet. Run R2
+(placement of run P7, the clock tree with the leaf balance) reached global
+routing with no overflow, but setup read -252.5 ps on the global-route
+parasitics, worst at clock-gate enables, and its detailed route was stopped
+after the first round (runs/r2_route.rst names the causes and the next
+changes). cclk insertion is about 560 ps at SS after the tree, over the
+350 ps limit, and the clock trunk routes on M4 to M7 without a non-default
+rule, not on M6 and M7 under one (runs/cts_trials.rst,
 runs/r1_route_stopped.rst).
 
 The table gives each target of the specification against the latest figure,
@@ -50,15 +53,16 @@ with the run and commit that produced it.
 | Key-store port waits | 0 | 0 | bench test=workload, 08d0f3a |
 | cclk setup at SS, placed | within 5% (-44 ps) before the tree | -15.3 ps | run P7, 08d0f3a |
 | lclk, hclk setup at SS, placed | within 5% | +145.1 ps, +1,725.6 ps | run P7 |
-| Setup at SS after the tree and repair | 0 ps | +0.5 ps | run R2, clock-tree stage |
+| Setup at SS after the tree and repair | 0 ps | +0.5 ps, placement parasitics | run R2, clock-tree stage |
+| Setup at global route, before repair | 0 ps | -252.5 ps, TNS -161.8 ns (open) | run R2 |
 | Hold at FF after the tree and repair | 0 ps | -42.2 ps, 13,669 hold buffers (open) | run R2, clock-tree stage |
 | Setup and hold in both modes, routed, SS and FF | 0 ps | not run | open |
-| cclk insertion / skew | 350 ps / 80 ps | leaf means 511 to 563 ps at SS, estimated (open) | run R2, clock-tree stage |
+| cclk insertion / skew | 350 ps / 80 ps | 563.1 ps (open) / 55.8 ps at SS, 338.5 / 48.5 ps at FF, estimated | run R2, scripts/check_clock.tcl |
 | Deliberate offsets | within 120 ps | none; every macro at nominal within 4 to 28 ps | run R2, doc/skew_schedule.rst |
-| Hold buffers | 10% of std-cell area | not measured on a routed database | open |
-| SLVT share | 32% of cells | 10.5% after placement | run P7 |
+| Hold buffers | 10% of std-cell area | 5.5% after the tree (13,669 buffers) | run R2, scripts/check_cells.tcl |
+| SLVT share | 32% of cells | 9.2% after the tree | run R2, scripts/check_cells.tcl |
 | Outline | 1.6:1 at 52% | 1.600:1, 52.6% with the frozen netlist | doc/plan.rst 11.1 |
-| Signal layers | M1 to M7, M8/M9 power | set in the flow, not routed | open |
+| Signal layers | M1 to M7, M8/M9 power | global route on M2 to M7, no overflow; not routed in detail (open) | run R2 |
 | Static IR drop | 3% per rail | not run | open |
 | Cell count | about 50,000 (estimate) | 114,256 after the scan swap | run P7 |
 | Coverage | 90% lines and branches | 100% / 99.85% | signoff --only coverage, f7eabaf |
