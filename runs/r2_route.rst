@@ -64,8 +64,8 @@ gates take their clock ahead of the flops they feed, then the egress and hold
 registers. Repair took it to -61.1 ps in 8 minutes and then made no progress
 in 20 more (worst endpoint the report stage's pending commit in ingress). The
 run was stopped and global routing run again without repair on its
-parasitics (SKIP_INCREMENTAL_REPAIR = 1), to reach the routed layout in this
-session; routed timing is read from the final database.
+parasitics (SKIP_INCREMENTAL_REPAIR = 1), to reach a routed layout sooner;
+routed timing was to be read from the final database.
 
 3. Detailed Route, Stopped
 ==========================
@@ -97,3 +97,20 @@ The endpoints that the stalled repair worked on, from its log:
 
 These are the changes for the next routed run, with repair on global-route
 parasitics judged before detailed routing starts.
+
+5. Trial R3: Shared Delay ahead of the Clock Gates
+==================================================
+
+On the same placed database, a trial of the clock-tree stage put the delay
+that all leaves below a clock gate share ahead of the gate (65 gates), and
+single leaves only after that: 1,410 delay buffers instead of 2,623, leaf
+means 514 to 563 ps, setup -1.3 ps and hold -50.4 ps after repair with 13,724
+hold buffers. Its global route (no repair on the global-route parasitics, as
+R2's last one) cleared all overflow, and setup read -433.6 ps (TNS -253.2 ns)
+with the 40 worst endpoints all in key expansion (key_b, ksw_data, phase,
+set_valid). The trial does not tell whether the gates gained: without repair
+on the global-route parasitics, long nets that repair would buffer dominate,
+so R2's -252.5 ps (read after slew and load were repaired on the
+global-route parasitics) and R3's -433.6 ps are not comparable. The change is not taken into the flow. The next routed
+run needs the repair of nets on global-route parasitics back, with timing
+repair bounded, before detailed routing.
