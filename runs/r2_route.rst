@@ -111,6 +111,7 @@ with the 40 worst endpoints all in key expansion (key_b, ksw_data, phase,
 set_valid). The trial does not tell whether the gates gained: without repair
 on the global-route parasitics, long nets that repair would buffer dominate,
 so R2's -252.5 ps (read after slew and load were repaired on the
-global-route parasitics) and R3's -433.6 ps are not comparable. The change is not taken into the flow. The next routed
-run needs the repair of nets on global-route parasitics back, with timing
-repair bounded, before detailed routing.
+global-route parasitics) and R3's -433.6 ps are not comparable. The change
+is not taken into the flow. The next routed run needs the repair of nets on
+global-route parasitics back, with timing repair bounded, before detailed
+routing.
