@@ -5,8 +5,10 @@ Sepiolite-RKB Runs
 Each run of the flow that decided something is listed below, failed ones
 too. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the
 specification's uncertainty, from the placed database with estimated
-parasitics and ideal clocks until the tree exists. A dash marks a figure that
-the stage reached does not give yet.
+parasitics and ideal clocks until the tree exists. "(tree)" marks a figure
+after the clock-tree stage's repair, with placement parasitics and the built
+tree; "(GRT)" one on global-route parasitics; DRC counts detailed-route
+violations. A dash marks a figure that the stage reached does not give yet.
 
 ===  ================  =====================  ============  ============  =============  ===========  ======  ==============  =======================
 Run  RTL commit        Stage reached          cclk WNS ps   cclk TNS ns   Hold ps        Overflow     DRC     Std-cell um2    Record
@@ -22,6 +24,7 @@ P7   08d0f3a           detailed place         -15.3         -0.027        -11.4 
 R1   9ce6a9a           global route, stopped  +0.5 (tree)   0.0 (tree)    -113.8 (tree)  870 gcells   --      --              r1_route_stopped.rst
 R2   08d0f3a           detailed route,        -252.5 (GRT)  -161.8 (GRT)  -42.2 (tree)   0            56,187  18,252 (tree)   r2_route.rst
                        stopped in round 2
+R3   08d0f3a           global route (trial)   -433.6 (GRT)  -253.2 (GRT)  -50.4 (tree)   0            --      --              r2_route.rst
 ===  ================  =====================  ============  ============  =============  ===========  ======  ==============  =======================
 
 Run P4 is the CI flow (make ci, 6 threads) on a clean clone of commit
