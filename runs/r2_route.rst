@@ -108,10 +108,20 @@ means 514 to 563 ps, setup -1.3 ps and hold -50.4 ps after repair with 13,724
 hold buffers. Its global route (no repair on the global-route parasitics, as
 R2's last one) cleared all overflow, and setup read -433.6 ps (TNS -253.2 ns)
 with the 40 worst endpoints all in key expansion (key_b, ksw_data, phase,
-set_valid). The trial does not tell whether the gates gained: without repair
-on the global-route parasitics, long nets that repair would buffer dominate,
-so R2's -252.5 ps (read after slew and load were repaired on the
-global-route parasitics) and R3's -433.6 ps are not comparable. The change
-is not taken into the flow. The next routed run needs the repair of nets on
-global-route parasitics back, with timing repair bounded, before detailed
-routing.
+set_valid).
+
+Both trees were then routed again by one script under the same settings (the
+global-route hook, 30 extra rounds, propagated clocks, global-route
+parasitics), to compare them before any repair:
+
+=================================  ===================  ===================
+Item, global-route parasitics      R2's tree            R3's tree
+=================================  ===================  ===================
+Setup WNS, before net repair       -262.3 ps            -433.6 ps
+Setup TNS, before net repair       -208.0 ns            -253.2 ns
+=================================  ===================  ===================
+
+The shared delay ahead of the gates made setup worse, so the change is not
+taken into the flow. The next routed run needs the repair of nets on
+global-route parasitics back (flow/config.mk skips it since run R2), with
+timing repair bounded, judged before detailed routing.
