@@ -89,9 +89,8 @@ The endpoints that the stalled repair worked on, from its log:
   logic. The register belongs at the source, in the stream unit.
 * Clock-gate enables (u_stream count gates, u_pool staged gate, engine next
   gates): each gate takes its clock 100 to 150 ps before the flops it feeds,
-  because the leaf balance delays the leaves below the gate and not the gate.
-  Balancing a gate's leaves by delay ahead of the gate would give the enable
-  that time back.
+  and the count-gate enables of the stream unit arrive about 900 ps after
+  their launching edge (section 5).
 * Egress line copy (tweak_block) and mesh address registers, hold-buffer
   records and key expansion registers, by 10 to 40 ps.
 
@@ -119,9 +118,17 @@ Item, global-route parasitics      R2's tree            R3's tree
 =================================  ===================  ===================
 Setup WNS, before net repair       -262.3 ps            -433.6 ps
 Setup TNS, before net repair       -208.0 ns            -253.2 ns
+Setup WNS, after net repair        -253.2 ps            -252.1 ps
+Setup TNS, after net repair        -161.3 ns            -186.5 ns
+Worst gate enable, after repair    -253.2 ps            -252.1 ps
 =================================  ===================  ===================
 
-The shared delay ahead of the gates made setup worse, so the change is not
-taken into the flow. The next routed run needs the repair of nets on
+After net repair the worst endpoint of both is the enable of the stream
+unit's count gates (u_stream g_count, five gates between -202 and -253 ps):
+the enable arrives about 900 ps after its launching clock edge. The shared
+delay gave those gates 34 ps more of required time and the enable lost as
+much again, and the total got worse by 25 ns, so the change is not taken
+into the flow. The count-gate enable is a path that the stream unit has to
+shorten in the RTL. The next routed run needs the repair of nets on
 global-route parasitics back (flow/config.mk skips it since run R2), with
 timing repair bounded, judged before detailed routing.
