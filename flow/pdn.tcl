@@ -26,9 +26,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M8 and M9 carry power only; M7 stays for signals. Each M8 strap sits in
-# the gap between two M6 pairs, one net per gap, so that the via stacks from
-# M5 to M8 never land on an M6 strap of the other net (pdngen drops those).
+# M7 straps of 0.544 um take 10% of the layer's tracks. Without them the
+# stacks from M5 to M8 left wide M6 and M7 landing pads, which broke M6.W.2
+# and V7.M7.EN.1 in run R4. Each M8 strap sits in the gap between two M6
+# pairs, one net per gap.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 3.277
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.800 -pitch 10.8 -offset 2.749
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 3.800 -pitch 10.8 -offset 2.749 -extend_to_boundary
 
@@ -36,10 +38,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M6 and M8 are both horizontal, so M8 lands on M5 through stacked V5 to V7.
-# V6 and V7 arrays need a 0.078 um cut pitch, and V8 0.114 um, to meet the
-# deck's cut spacing.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Cut pitches that meet the deck's via spacing: pdngen's default V6 array
+# stands its cuts 34 nm apart.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------

@@ -105,14 +105,17 @@ set north [concat \
 
 spread_pins $north north [plan_x 36] [plan_x 84]
 
-# ----------------------------------------------------------------------------
-# South: cclk at the middle, one scan pair per chain
-# ----------------------------------------------------------------------------
-
+# cclk enters at the middle of the north edge, beside the logic band that
+# holds most of its flops. From the south edge, run R4's tree spent 153 ps
+# between the pin and its first buffer.
 set middle [expr {([core_um xMin] + [core_um xMax]) / 2.0}]
+put_pin cclk north $middle
+
+# ----------------------------------------------------------------------------
+# South: cclk reset and scan enable at the middle, one scan pair per chain
+# ----------------------------------------------------------------------------
 
 put_pin cclk_rst_n south [expr {$middle - 1.0}]
-put_pin cclk       south $middle
 put_pin scan_en    south [expr {$middle + 1.0}]
 
 # Chains 0 to 7 take the cclk flops in eight strips of equal count from west

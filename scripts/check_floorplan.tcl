@@ -245,7 +245,8 @@ foreach bterm [$block getBTerms] {
     ahb_*      { set expected north }
     hclk*      { set expected north }
     scan_*     { set expected south }
-    cclk*      { set expected south }
+    cclk       { set expected north }
+    cclk_rst_n { set expected south }
     default    { set expected unknown }
   }
   lassign [pin_edge $bterm] edge box
