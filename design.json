@@ -84,6 +84,7 @@
       "+test=backtoback",
       "+test=reset_alone",
       "+test=reset_min",
+      "+test=reset_min +seed=2",
       "+test=reset_sweep",
       "+test=fence"
     ]

@@ -68,6 +68,7 @@ module rkb_hold (
   logic [15:0]  rec_committed;
   logic [15:0]  rec_aborted;
   logic [15:0]  rec_decrypted;
+  logic [15:0]  decide_now;
   logic [3:0]   rec_ks         [16];
   logic [3:0]   rec_domain     [16];
   logic [51:6]  rec_line       [16];
@@ -97,6 +98,10 @@ module rkb_hold (
   // ==========================================================================
   // Records
   // ==========================================================================
+
+  // A decision that lands with an abort wins: the record is decided in that
+  // edge, so it must not also be aborted.
+  assign decide_now = decide_valid ? (16'd1 << decide_seq) : 16'd0;
 
   assign retire = rec_valid[head] & rec_decided[head] & rec_decrypted[head] &
                   (~rec_committed[head] | (rec_lines_sent[head] == rec_lines[head]));
@@ -130,7 +135,7 @@ module rkb_hold (
       record_count <= record_count + {4'd0, push_valid} - {4'd0, retire};
 
       if (abort)
-        rec_aborted <= rec_aborted | (rec_valid & ~rec_decided);
+        rec_aborted <= rec_aborted | (rec_valid & ~rec_decided & ~decide_now);
       if (decide_valid) begin
         rec_decided[decide_seq]   <= 1'b1;
         rec_committed[decide_seq] <= decide_commit;

@@ -31,6 +31,12 @@ since the freeze, each with its reason:
   of its record), where the count-gate enables arrived about 900 ps after the
   key unit's index register launched them and the report stage's commit
   register, placed beside the storage, ended the tag compare across the core.
+* The hold unit no longer aborts a record that is decided in the same edge
+  as an abort. Reason: the bench run reset_min with seed 2, in which the
+  lclk and hclk reset raised the abort in the cycle of a commit decision;
+  the record was then both committed and aborted, the counter unit abandoned
+  its decryption and the XTS unit waited for its last line for ever, so 18
+  committed lines never left. The run is now one of the bench's runs.
 
 Closed: the specification, reference model, protocol models, RTL, bench (ten
 runs, coverage 100% of lines and 99.85% of branches, mutants caught), the
