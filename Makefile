@@ -9,14 +9,24 @@ include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/scansim.mk
+include scripts/views.mk
 
-.PHONY: ci selftest function early check-floorplan picture picture-final signoff clean
+.PHONY: ci ci-parts bench-bad selftest function early check-floorplan picture picture-final signoff clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration: function, then the flow through placement
 # ----------------------------------------------------------------------------
 
-ci: selftest function xcheck xcheck-bad early check-floorplan
+# The function checks and the flow run side by side: together they took
+# about 45 minutes one after the other.
+ci:
+	$(MAKE) --no-print-directory -j 3 ci-parts
+
+ci-parts: selftest function bench-bad xcheck xcheck-bad early check-floorplan
+
+# The east-port scoreboard must fail on a discarded TLP's line.
+bench-bad:
+	tests/cases/bench_discard_bad.sh build/bench_discard_bad
 
 selftest:
 	python3 model/rkb_model.py selftest

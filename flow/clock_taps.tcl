@@ -306,10 +306,14 @@ proc insert_leaf_delay {net count cell} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set driver [net_driver $net]
-  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq ""} {
     return 0
   }
-  set input [[$driver getInst] findITerm A]
+  switch -glob [[[$driver getInst] getMaster] getName] {
+    BUF*    { set input [[$driver getInst] findITerm A] }
+    ICG*    { set input [[$driver getInst] findITerm CLK] }
+    default { return 0 }
+  }
   set upstream [$input getNet]
   lassign [$driver getAvgXY] found x y
   $input disconnect

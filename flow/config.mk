@@ -153,4 +153,5 @@ export RKB_GRT_REPAIR_TNS      = 10
 # minutes at 42 GB. The rounds are bounded, so that the run ends with its
 # violations reported rather than running on for hours.
 export DETAILED_ROUTE_END_ITERATION = 30
+export POST_DETAIL_ROUTE_TCL        = $(RKB_FLOW)/route_post.tcl
 export PRE_FINAL_REPORT_TCL = $(RKB_FLOW)/final_report.tcl

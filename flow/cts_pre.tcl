@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(RKB_FLOW)/clock_taps.tcl
+source $::env(RKB_FLOW)/clock_tree.tcl
 
 # macro clock buffer and its delay with its input wire at the slow corner
 # (run R1 placed the macro pins 30 to 50 ps late with 22 ps)
@@ -19,3 +20,14 @@ set_wire_rc -clock -layer M6
 detach_macro_clock_pins
 insert_root_buffers BUFx16f_ASAP7_75t_L
 resize_clock_gates ICGx1_ASAP7_75t_R ICGx3_ASAP7_75t_L
+
+# Leaf clusters with the clock gates copied into them, and a trunk of equal
+# fanout above. The flow's tree builder would buffer these trees again, so
+# its call is replaced for this stage.
+foreach clock $::rkb_clocks {
+  build_clock_tree $clock
+}
+rename clock_tree_synthesis rkb_unused_clock_tree_synthesis
+proc clock_tree_synthesis {args} {
+  utl::info FLW 952 "Clock trees built by the flow's own script; the tree builder is not run."
+}

@@ -1,22 +1,49 @@
 # ============================================================================
-# global_route.tcl -- clock layers, rules and track reserve before routing
+# global_route.tcl -- clock layers, trunk rule and track reserve
 # ============================================================================
 
-# Clock nets route without non-default rules. Congested, the global router
-# drops such a rule one net at a time and starts 30 more rounds for each;
-# run R2 had 733 nets under rules (the double-width trunk rule and the tree
-# builder's own) and began that loop after its first 30 rounds.
-foreach net [[ord::get_db_block] getNets] {
+# Non-leaf clock nets route on M6 and M7. Run R1 held them there and did not
+# clear, because the 148 gated subtrees then had upper nets of their own; the
+# clock gates now sit at the leaves, so the trunk alone goes up.
+set_routing_layers -clock M6-M7
+
+# Double width and spacing on the root, centre, half and first trunk nets of
+# each clock.
+# Congested, the global router drops such a rule one net at a time and
+# starts 30 more rounds for each (733 ruled nets in run R2), so the rule
+# stays on these few nets.
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set units [expr {double([$tech getDbUnitsPerMicron])}]
+set widths {}
+set spacings {}
+foreach name {M6 M7} {
+  set layer [$tech findLayer $name]
+  lappend widths   $name [expr {2 * [$layer getWidth] / $units}]
+  lappend spacings $name [expr {2 * [$layer getSpacing] / $units}]
+}
+create_ndr -name clock_trunk -width $widths -spacing $spacings
+set rule [$block findNonDefaultRule clock_trunk]
+
+set ruled 0
+foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
   }
 }
-
-# Nets of the clock trees that feed no flop route on M4 to M7. Held to M6 and
-# M7 (run R1), the 104 trunk nets under their double-width rule and the
-# upper nets of the 148 gated subtrees took 206 tracks where 27 were free
-# beside the egress line buffers, and global routing did not clear.
-set_routing_layers -clock M4-M7
+foreach clock {cclk lclk hclk} {
+  set port_net [[$block findBTerm $clock] getNet]
+  set root_net [[[[lindex [$port_net getITerms] 0] getInst] findITerm Y] getNet]
+  $root_net setNonDefaultRule $rule
+  incr ruled
+  foreach net [$block getNets] {
+    if {[regexp "^${clock}_(trunk|half_\[0-9\]+|trunk_\[0-9\]+)_net\$" [$net getName]]} {
+      $net setNonDefaultRule $rule
+      incr ruled
+    }
+  }
+}
+utl::info FLW 960 "Trunk rule on $ruled clock nets."
 
 # The platform reserves a quarter of every layer's tracks for detailed
 # routing. With that, run R2 still had 1,043 gcells over by a track or two

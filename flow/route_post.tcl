@@ -1,0 +1,96 @@
+# ============================================================================
+# route_post.tcl -- hold repair on the routed database
+# ============================================================================
+
+# Hold repair on global-route parasitics placed about 60 buffers a minute in
+# run R4, so hold is repaired here, on extracted parasitics at both corners,
+# and only the nets of the new buffers are routed again.
+
+proc rkb_route_slack {label} {
+  puts "==== $label"
+  foreach corner {slow fast} {
+    puts "---- $corner"
+    report_worst_slack -min -corner $corner -digits 1
+    report_tns -min -digits 1
+    report_worst_slack -max -corner $corner -digits 1
+  }
+}
+
+proc rkb_extract {name} {
+  set spef $::env(RESULTS_DIR)/$name.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+define_process_corner -ext_model_index 0 X
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+rkb_extract 5_2_route_pre_hold
+sta::redirect_file_begin $::env(REPORTS_DIR)/5_2_route_hold.rpt
+rkb_route_slack "extracted, before hold repair"
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+sta::redirect_file_end
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before $inst 1
+}
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before $inst]} {
+    lappend added $inst
+  }
+}
+utl::info FLW 970 "Hold repair on the routed database added [llength $added] cells."
+
+# Only the new buffers move: every other cell is locked while they are
+# placed, and their nets lose their wires so that they are routed again.
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+set touched [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched $net 1
+    }
+  }
+}
+foreach net [dict keys $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 971 "[dict size $touched] nets routed again."
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+rkb_extract 5_2_route_post_hold
+sta::redirect_file_append_begin $::env(REPORTS_DIR)/5_2_route_hold.rpt
+rkb_route_slack "extracted, after hold repair"
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay min -corner slow -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+sta::redirect_file_end
