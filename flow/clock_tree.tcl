@@ -10,20 +10,21 @@ set ::rkb_gate_count   20
 set ::rkb_leaf_extent  32.0
 set ::rkb_trunk_fanout 8
 
-# Buffers by largest load in fF, smallest first
+# Buffers by largest load in fF, smallest first. SLVT takes about a sixth
+# off each level's buffer delay.
 set ::rkb_clock_buffers {
-  BUFx4_ASAP7_75t_L    12
-  BUFx6f_ASAP7_75t_L   18
-  BUFx8_ASAP7_75t_L    24
-  BUFx12f_ASAP7_75t_L  36
-  BUFx16f_ASAP7_75t_L  48
-  BUFx24_ASAP7_75t_L   72
+  BUFx4_ASAP7_75t_SL    12
+  BUFx6f_ASAP7_75t_SL   18
+  BUFx8_ASAP7_75t_SL    24
+  BUFx12f_ASAP7_75t_SL  36
+  BUFx16f_ASAP7_75t_SL  48
+  BUFx24_ASAP7_75t_SL   72
 }
 set ::rkb_clock_gates {
-  ICGx2_ASAP7_75t_L    12
-  ICGx3_ASAP7_75t_L    18
-  ICGx4_ASAP7_75t_L    24
-  ICGx5_ASAP7_75t_L    30
+  ICGx2_ASAP7_75t_SL    12
+  ICGx3_ASAP7_75t_SL    18
+  ICGx4_ASAP7_75t_SL    24
+  ICGx5_ASAP7_75t_SL    30
 }
 
 # Wire load estimate, fF per um of net length at the slow corner
@@ -285,10 +286,10 @@ proc build_clock_tree {clock} {
   set depth [expr {max(1, int(ceil(log($count) / log($::rkb_trunk_fanout))))}]
   set top [trunk_level $drivers $depth ${clock}_trunk]
 
-  # The top trunk buffers lie 80 to 140 um apart, and one net to all of them
-  # cost about 100 ps of wire at SS. Halves of the die get a buffer each, and
-  # a centre buffer among those takes the long wire from the root buffer at
-  # the pin.
+  # The top trunk buffers lie 80 to 170 um from the pin. One net from the
+  # root buffer to all of them cost about 100 ps of wire at SS, and a net to
+  # two half buffers 180 ps. Each half of the die gets a buffer, and a
+  # centre buffer among them takes the wire from the root buffer at the pin.
   if {[llength $top] > 3} {
     set halves {}
     set index 0

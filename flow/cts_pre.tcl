@@ -18,8 +18,8 @@ set_wire_rc -clock -layer M6
 # from the flops. Their clock pins are taken off here and attached by
 # cts_post.tcl at the taps that give the offsets of the skew schedule.
 detach_macro_clock_pins
-insert_root_buffers BUFx16f_ASAP7_75t_L
-resize_clock_gates ICGx1_ASAP7_75t_R ICGx3_ASAP7_75t_L
+insert_root_buffers BUFx24_ASAP7_75t_SL
+resize_clock_gates ICGx1_ASAP7_75t_R ICGx3_ASAP7_75t_SL
 
 # Leaf clusters with the clock gates copied into them, and a trunk of equal
 # fanout above. The flow's tree builder would buffer these trees again, so
