@@ -7,8 +7,9 @@ RKB_WORK    ?= $(RKB_ROOT)/build/rkb
 RKB_THREADS ?= 6
 # Global placement did not converge on 8 threads (run P2); routing repeats
 # exactly at its own fixed count. Detailed routing took 42 to 45 GB on 14
-# threads (run R2), near the machine's 47 GB.
-RKB_ROUTE_THREADS ?= 12
+# threads (run R2) and 46.6 GB on 12 (run R4), on a machine of 47 GB, so it
+# runs on 8.
+RKB_ROUTE_THREADS ?= 8
 
 RKB_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(RKB_ROOT)/flow/config.mk \

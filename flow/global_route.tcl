@@ -8,10 +8,10 @@
 set_routing_layers -clock M6-M7
 
 # Double width and spacing on the root, centre, half and first trunk nets of
-# each clock.
-# Congested, the global router drops such a rule one net at a time and
-# starts 30 more rounds for each (733 ruled nets in run R2), so the rule
-# stays on these few nets.
+# cclk. Congested, the global router drops such a rule one net at a time and
+# starts 30 more rounds for each: 733 ruled nets in run R2, and in the P9
+# trial one lclk trunk net beside the crossing-buffer column (overflow 179 in
+# one gcell after 30 rounds). The small lclk and hclk trees go without it.
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set units [expr {double([$tech getDbUnitsPerMicron])}]
@@ -31,7 +31,7 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
-foreach clock {cclk lclk hclk} {
+foreach clock {cclk} {
   set port_net [[$block findBTerm $clock] getNet]
   set root_net [[[[lindex [$port_net getITerms] 0] getInst] findITerm Y] getNet]
   $root_net setNonDefaultRule $rule

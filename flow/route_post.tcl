@@ -8,12 +8,10 @@
 
 proc rkb_route_slack {label} {
   puts "==== $label"
-  foreach corner {slow fast} {
-    puts "---- $corner"
-    report_worst_slack -min -corner $corner -digits 1
-    report_tns -min -digits 1
-    report_worst_slack -max -corner $corner -digits 1
-  }
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
 }
 
 proc rkb_extract {name} {
