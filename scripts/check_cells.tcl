@@ -11,6 +11,8 @@ set slvt_limit        32.0
 set utilization_limit 70.0
 set hold_limit        10.0
 
+set corners {slow fast}
+
 # ----------------------------------------------------------------------------
 # Design, libraries and parasitics
 # ----------------------------------------------------------------------------
@@ -54,26 +56,36 @@ proc load_parasitics {spef corners} {
   return "estimated from placement"
 }
 
-proc load_design {odb corners} {
+proc stop {detail} {
+  puts [format "%-5s %-20s %s" FAIL input $detail]
+  puts "CELLS CHECK FAIL"
+  exit 1
+}
+
+proc load_design {odb} {
   if {![file exists $odb]} {
-    puts [format "%-5s %-20s %s" FAIL input "$odb is missing"]
-    puts "CELLS CHECK FAIL"
-    exit 1
+    stop "$odb is missing"
   }
-  define_corners {*}$corners
+  define_corners {*}$::corners
   # The kit's libraries give these warnings on every read.
   suppress_message STA 1111
   suppress_message STA 1140
   suppress_message STA 1212
-  foreach corner $corners {
+  foreach corner $::corners {
     foreach library [corner_libraries $corner] {
       read_liberty -corner $corner $library
     }
   }
   read_db $odb
   set ::clock_tree_built [tree_built]
+
+  # The functional mode alone. It times the scan paths as well, because the
+  # SI hold checks stay active with scan_en at 0. This OpenSTA gives wrong
+  # hold figures for a second mode read into the same session (they change
+  # with the order in which the modes are read), so the shift mode is left
+  # out, and with it only the paths from scan_in and to scan_out.
   read_sdc constraints/func.sdc
-  load_parasitics [file rootname $odb].spef $corners
+  load_parasitics [file rootname $odb].spef $::corners
 }
 
 # ----------------------------------------------------------------------------
@@ -132,12 +144,130 @@ proc cell_figures {} {
 }
 
 # Worst hold slack of each corner in ps
-proc hold_slacks {corners} {
+proc hold_slacks {} {
   set slacks {}
-  foreach corner $corners {
+  foreach corner $::corners {
     dict set slacks $corner [sta::worst_slack -corner $corner -min]
   }
   return $slacks
+}
+
+# ----------------------------------------------------------------------------
+# Hold buffers needed at each corner
+# ----------------------------------------------------------------------------
+
+proc keep_least {name key value} {
+  upvar 1 $name found
+  if {![dict exists $found $key] || $value < [dict get $found $key]} {
+    dict set found $key $value
+  }
+}
+
+# Worst hold slack and earliest arrival at a pin in seconds, keyed by corner
+# and edge. A path's tag names its corner in the second field.
+proc pin_timing {pin} {
+  get_property $pin slack_min
+  set found {}
+  foreach edge {rise fall} {
+    set paths [[lindex [$pin vertices] 0] path_iterator $edge min]
+    while {[$paths has_next]} {
+      set path   [$paths next]
+      set corner [lindex [$path tag] 1]
+      if {$corner ni $::corners} {
+        stop "path tag [$path tag] at [get_full_name $pin] names no corner"
+      }
+      keep_least found $corner,$edge,slack   [$path slack]
+      keep_least found $corner,$edge,arrival [$path arrival]
+    }
+    $paths finish
+  }
+  return $found
+}
+
+proc buffer_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {![llength $pin]} {
+        stop "no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      dict set pins [expr {[$iterm isInputSignal] ? "input" : "output"}] $pin
+    }
+  }
+  if {[dict size $pins] != 2} {
+    stop "[$inst getName] is no buffer with one input and one output"
+  }
+  return $pins
+}
+
+# Two counts a corner. A buffer is needed alone when the worst hold slack
+# through it less its own delay is negative, so none of these can be taken
+# out. It is needed together when the worst hold slack through it stays
+# negative with every hold buffer at zero delay, so all the others can be
+# taken out at once and hold is still met wherever it is met now. The
+# verdict takes the second. A zero delay keeps the wires on either side of
+# the buffer, as they stay when it is taken out.
+proc needed_hold_buffers {} {
+  set block [ord::get_db_block]
+  set dbu2  [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[hold_buffer $inst]} {
+      set master [$inst getMaster]
+      dict set buffers [$inst getName] [dict create \
+        area [expr {[$master getWidth] * [$master getHeight] / $dbu2}] {*}[buffer_pins $inst]]
+    }
+  }
+
+  # as built
+  dict for {name buffer} $buffers {
+    set input  [pin_timing [dict get $buffer input]]
+    set output [pin_timing [dict get $buffer output]]
+    set margins {}
+    dict for {key slack} $output {
+      lassign [split $key ,] corner edge field
+      if {$field ne "slack" || ![dict exists $input $corner,$edge,arrival]} continue
+      set delay [expr {[dict get $output $corner,$edge,arrival] - [dict get $input $corner,$edge,arrival]}]
+      keep_least margins $corner [expr {$slack - $delay}]
+    }
+    dict set buffers $name alone $margins
+  }
+
+  # every hold buffer at zero delay
+  dict for {name buffer} $buffers {
+    foreach corner $::corners {
+      set_assigned_delay -cell -min -corner $corner \
+        -from [dict get $buffer input] -to [dict get $buffer output] 0
+    }
+  }
+  dict for {name buffer} $buffers {
+    set slacks {}
+    dict for {key slack} [pin_timing [dict get $buffer output]] {
+      lassign [split $key ,] corner edge field
+      if {$field eq "slack"} {
+        keep_least slacks $corner $slack
+      }
+    }
+    dict set buffers $name together $slacks
+  }
+  sta::remove_delay_slew_annotations
+
+  set needed {}
+  foreach corner $::corners {
+    set figures [dict create alone 0 alone_area 0.0 together 0 together_area 0.0]
+    dict for {name buffer} $buffers {
+      foreach measure {alone together} {
+        if {[dict exists $buffer $measure $corner] && [dict get $buffer $measure $corner] < 0} {
+          dict incr figures $measure
+          dict set figures ${measure}_area [expr {[dict get $figures ${measure}_area] + [dict get $buffer area]}]
+        }
+      }
+    }
+    dict set needed $corner $figures
+  }
+  return $needed
 }
 
 # ----------------------------------------------------------------------------
@@ -177,6 +307,22 @@ proc check_cells {figures} {
   return $failed
 }
 
+# One line a corner against the bar; returns the names of the broken bars.
+proc check_needed {needed cell_area} {
+  set failed {}
+  report_line info hold_needed "a hold buffer is needed at a corner when the worst hold slack through it there, in the functional mode, is negative with every hold buffer at zero delay, so that keeping only the needed buffers meets hold wherever the layout meets it now"
+  set labels {slow SS fast FF}
+  dict for {corner figures} $needed {
+    dict with figures {}
+    set share       [expr {$cell_area > 0 ? 100.0 * $together_area / $cell_area : 100.0}]
+    set alone_share [expr {$cell_area > 0 ? 100.0 * $alone_area / $cell_area : 100.0}]
+    lappend failed {*}[bar_line hold_needed_$corner $share $::hold_limit [format \
+      "%d buffers, %.1f um2 needed at %s; %d of them, %.1f um2 (%.1f%%), needed alone" \
+      $together $together_area [dict get $labels $corner] $alone $alone_area $alone_share]]
+  }
+  return $failed
+}
+
 # procs only, for the bad-input tests
 if {[info exists procs_only]} {
   return
@@ -186,12 +332,15 @@ if {[info exists procs_only]} {
 # Run
 # ----------------------------------------------------------------------------
 
-set parasitics [load_design $odb {slow fast}]
-set failed     [check_cells [cell_figures]]
+set parasitics [load_design $odb]
+set figures    [cell_figures]
+set failed     [check_cells $figures]
+set slacks     [hold_slacks]
+lappend failed {*}[check_needed [needed_hold_buffers] [dict get $figures cell_area]]
 
 set clocks [expr {$clock_tree_built ? "propagated clocks" : "ideal clocks, no tree in the database"}]
 report_line info parasitics "$parasitics, $clocks"
-dict for {corner slack} [hold_slacks {slow fast}] {
+dict for {corner slack} $slacks {
   report_line info hold_$corner [format "worst hold slack %.1f ps" $slack]
 }
 
