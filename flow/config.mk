@@ -55,6 +55,7 @@ export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000
+export SYNTH_CANONICALIZE_TCL  = $(RKB_FLOW)/synth_canonicalize.tcl
 
 # ----------------------------------------------------------------------------
 # Outline
