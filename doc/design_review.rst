@@ -218,3 +218,165 @@ their test argument. Runs marked as later have not been run yet.
      - The count is cleared at the end of the load, after every user of the
        old key has gone.
      - model/ide_pipeline.m, test=rekey
+
+
+2. Review of the Revised Clock Plan
+===================================
+
+After run R4, the floorplan, power grid and clock sections of the Design
+Specification were revised (cclk pin on the north edge, clock gates copied to
+the leaves, a trunk of four to eight loads a level, M7 straps). Those sections
+were then reviewed against the requirements alone, by a reviewer who had no
+part in the revision. The table gives each case that the review reported,
+with the change it led to and the run or check that covers it. Run R5 is the
+first run of the revised plan (placement P10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 31 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The insertion budget by level added to 280 ps, not 300, and the trial
+       column reached about 425 ps against the 350-ps limit. A trim row was
+       charged to the latest flop, which trim never delays.
+     - High
+     - Budget rows now add to 300 ps with a routing allowance. The trial
+       column is the SLVT tree (latest flop 373 ps). Trim is described as
+       lifting early leaves only.
+     - scripts/check_clock.tcl at SS on run R5's routed database
+   * - C2
+     - The section still showed the first schedule (-100 ps with no
+       tolerance), so a pin at -140 ps would pass its tolerance and break the
+       120-ps rule. Nominal and the corners were not defined.
+     - High
+     - The section gives the schedule in force (every group at 0, tolerance
+       40 ps), defines nominal insertion and judges SS and FF.
+     - scripts/check_clock.tcl at SS and FF, run R5
+   * - C3
+     - 656 or more copied clock gates are state points that the synthesized
+       netlist does not have, so an equivalence check may fail on them.
+     - High
+     - Copies share the enable and test enable nets of their gate, so every
+       copy computes the same gated clock.
+     - signoff equiv, rtl and gatesim on run R5
+   * - C4
+     - A copy's clock arrives one leaf stage earlier than a gate high in the
+       tree would see it, and a gate's enable net now fans out over 100 um or
+       more.
+     - Medium
+     - The clock-tree stage repairs the copies' enable nets before timing
+       repair. Clock-gating checks are timed like any other path.
+     - signoff slack (func and shift), run R5
+   * - C5
+     - A chain from an lclk flop to a cclk flop would see the difference of
+       the two insertions as hold in shift mode.
+     - Medium
+     - No chain mixes clocks (section 9). scan_en is left free through the
+       flow, so the shift paths get hold repair.
+     - signoff slack in shift mode, scan shift simulation, run R5
+   * - C6
+     - A macro clock pin that sits behind a clock gate would lose its gating
+       when attached to a trunk net. The write clocks of XB0 to XB3 were not
+       mentioned.
+     - Medium
+     - No macro clock pin is gated in the RTL. Only macro pins on the clock
+       ports' own nets are held off the tree, and the XB write pins are
+       attached to the lclk tree.
+     - The clock-tree stage's attach report (FLW-0935), run R5
+   * - C7
+     - 337 port registers on at least 13 leaves, trimmed to 15 ps, could take
+       about 37 ps of port skew out of one direction's budget, and no port
+       skew limit was written.
+     - Medium
+     - The port registers have leaves of their own in the east strip. Port
+       skew is judged by sign-off's clocks check, whose limit is 44.4 ps.
+     - signoff clocks (port skew) and slack, run R5
+   * - C8
+     - A centre or half buffer placed at its group's centre can land on a
+       macro column, and legalizing it moves it.
+     - Medium
+     - Buffers are legalized by the clock-tree stage's detailed placement.
+       The routed tree is judged with its buffers where they ended up.
+     - scripts/check_clock.tcl, run R5
+   * - C9
+     - Gates and buffers scale differently between corners, so FF skew was
+       not predicted.
+     - Medium
+     - The clock check runs at FF as well (the P9 trial gave 39 ps of skew at
+       FF on placement parasitics).
+     - scripts/check_clock.tcl at FF, run R5
+   * - C10
+     - Long trunk branches and 28-flop gated clusters may break the 60-ps
+       clock-pin edge limit at TT.
+     - Medium
+     - Gated clusters hold at most 20 flops, each copy sized for its load.
+     - signoff clocks (clock-pin slew at TT), run R5
+   * - C11
+     - The macro read time and any macro offset rest on typical-only models.
+     - Medium
+     - The constraints derate the macros by 10% at every corner. Figures that
+       rest on the macro models are marked as estimates in the integration
+       notes.
+     - signoff slack, run R5
+   * - C12
+     - The text said every via stack was one cut high while the rails reach
+       M5 through stacked vias, and the cut figures were unclear.
+     - Medium
+     - Section 8.1 states the rail stacks and gives the cut spacing per
+       connection.
+     - signoff drc and ir, run R5
+   * - C13
+     - The floorplan figures rest on 8,000 um2 of cells.
+     - Low
+     - None in this revision. The outline is computed by the flow from the
+       measured area (section 11.1).
+     - scripts/check_floorplan.tcl in CI
+   * - C14
+     - lclk and hclk are built the same way but have no stated targets.
+     - Low
+     - None in this revision. Their port budgets bound them.
+     - signoff slack and clocks, run R5
+   * - C15
+     - The hold-buffer cap had no definition of what is counted, against
+       which area or at which corner.
+     - Low
+     - scripts/check_cells.tcl counts the hold buffers that each corner
+       needs and their share of standard-cell area at SS and FF.
+     - scripts/check_cells.tcl, run R5
+
+
+3. Mutants Left Alive
+=====================
+
+The mutant draw of the sign-off command leaves one mutant of the 30 and one
+of the 20 in control logic alive. The hold record's domain-fence term and the
+ingress header_accept stuck at 'state == IDLE', which earlier draws left
+alive, are now caught by test=fence and test=discard. The two survivors of
+the present draw change no port in any reachable state, for the reasons
+below. Each was also simulated by hand in a copy of the RTL, over every
+bench run and three seeds, and gave port traces identical to the unchanged
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no port can see it
+   * - rkb_ghash, digit_count[0] stuck at 1 in cycles_left
+     - cycles_left is read only by the admission-token compare
+       cycles_left <= 8 in the parse unit. While GHASH runs, blocks_left is
+       at least 1. With blocks_left equal to 1 the original gives 1 to 8 and
+       the mutant 1 to 7, and with blocks_left of 2 or more both give at
+       least 9, so the token grant is the same in every reachable state.
+   * - rkb_parse, the clear of beat_q with its feed or aborted term inverted
+     - beat_q is read only as GHASH block data while beat_blocks is not
+       zero. The extra clears fall on data already used. After a link drop
+       the aborted TLP's remaining GHASH blocks repeat the last payload beat
+       instead of zeros, with the same block count and timing, and that TLP
+       is discarded as MALFORMED without report, log entry, count or line.

@@ -482,14 +482,17 @@ Edge   Signals                                     Pins  Length (um)  Pitch (um)
 West   rp\_ ports, lclk and lclk_rst_n at the      264   186          0.70
        middle
 East   mesh\_ ports                                338   186          0.55
-North  ahb\_ ports, hclk and hclk_rst_n beside     93    298          3.2
-       them
-South  scan\_ ports, cclk and cclk_rst_n at the    23    298          13
-       middle
+North  ahb\_ ports, hclk and hclk_rst_n beside     94    298          3.2
+       them, cclk at the middle
+South  scan\_ ports, cclk_rst_n and scan_en        22    298          13
+       at the middle
 =====  ==========================================  ====  ===========  =========
 
-cclk enters at the middle of the south edge, the point nearest to every cclk
-sink.
+cclk enters at the middle of the north edge. The logic band that holds most
+cclk flops runs along the north edge above the macro columns, so the trunk
+starts among its sinks. From the middle of the south edge, at the foot of the
+hold-buffer columns, run R4's tree spent 153 ps between the pin and its first
+buffer.
 
 
 8. Power Grid and Clock Tree
@@ -498,9 +501,27 @@ sink.
 8.1 Power Grid
 --------------
 
-The grid has M1 and M2 rails, M5 and M6 straps and M8 and M9 straps, with the
-supply pins of the block on M9. The M5 straps run over the macros and reach
-their M4 supply pins. Signals route on M2 to M7, because M1 carries the rails.
+The grid has M1 and M2 rails, M5, M6 and M7 straps and M8 and M9 straps,
+with the supply pins of the block on M9. The M5 straps run over the macros
+and reach their M4 supply pins. The rails reach the M5 straps through
+stacked vias (V2 to V4) in the rows. From M5 up, each strap layer connects
+only to the next layer up, so no stack above M5 has a landing pad of its
+own. The straps are as follows:
+
+=====  ==========  ==========  ==========  ======================================
+Layer  Direction   Width (um)  Pitch (um)  Connection
+=====  ==========  ==========  ==========  ======================================
+M1/M2  rails       0.018       0.54        M2 to M5 through the rows
+M5     vertical    0.120       5.4         M4 bars of the macros, M6
+M6     horizontal  0.288       5.4         M7, cuts 0.34 um apart in x, 0.08 in y
+M7     vertical    0.544       10.8        M8, cuts 0.078 um apart
+M8     horizontal  1.600       10.8        M9, cuts 0.114 um apart
+M9     vertical    1.600       10.8        supply pins
+=====  ==========  ==========  ==========  ======================================
+
+The M7 straps take about 10% of M7's tracks. Run R4 joined M5 to M8 through
+stacked vias instead, and their M6 and M7 landing pads broke M6.W.2 and
+V7.M7.EN.1. Signals route on M2 to M7, because M1 carries the rails.
 The static IR drop must stay within 3% of the supply on each rail, 18.9 mV at
 0.63 V. With three engines the macros draw 13 x 2.0 + 2 x 1.2 + 4 x 1.0 = 32.4
 mW, and the standard-cell power is taken from the activity of the workload run.
@@ -508,26 +529,72 @@ mW, and the standard-cell power is taken from the activity of the workload run.
 8.2 cclk Tree
 -------------
 
-cclk insertion must be at most 350 ps, and skew at most 80 ps among flops that
-are not deliberately offset. The far north-east and north-west sinks lie about
-149 + 186 = 335 um from the pin, which costs about 400 ps with standard RVT
-buffers and the stock clock-wire estimate. The tree therefore uses LVT clock
-buffers and runs its trunk and top levels on M6 and M7 under a wide non-default
-rule, for a nominal insertion of about 250 to 300 ps. The lclk and hclk trees
-are small, carry no offsets and meet their own budgets at the ports.
+cclk insertion must be at most 350 ps at SS, and skew at most 80 ps among
+flops that are not deliberately offset. The tree is built by the flow's own
+script at the clock-tree stage, from the leaves up, as follows:
 
-As built, the tree differs from this plan. A BUFx16f beside each clock pin
-drives the tree, the 148 clock gates are ICGx3 in LVT, the tree builder
-clusters up to 30 flops within 50 um (50 within 80 um until run R2, whose
-leaves broke the clock-pin edge limit), and a leaf balance then delays the
-early leaves with BUFx2 chains toward the late ones. The nets of the trees
-that feed no flop route on M4 to M7 without a non-default rule: on M6 and M7
-alone they overflowed, and under rules the global router stalled (runs R1
-and R2). After the tree of run R4, nominal insertion is about 528 ps at SS
-on placement parasitics; routed, the latest flop is at 740 ps and the skew
-208 ps at SS, since the gated subtrees run over the SRAM columns. The 350 ps
-and 80 ps limits are missed; the clock-tree trials and run R4 are in the
-runs folder.
+* Leaves. The flops of each clock domain are cut at the median of their
+  longer side until a cluster holds at most 28 flops within 32 um. A free
+  cluster gets a leaf buffer at its centre (BUFx4 to BUFx24 by load). The
+  flops of each clock gate are clustered the same way and the gate is copied
+  once for each cluster, so that a copy drives its cluster directly in place
+  of a leaf buffer and no gated net crosses a macro column. Copies share the
+  gate's enable and test enable. The 337 mesh port registers have leaves of
+  their own in the east strip.
+* Trunk. The leaf drivers are cut the same way into groups of equal count,
+  with a buffer at the centre of each group, for levels of four to eight
+  loads. The top level is split into two halves of the die, each with its
+  own buffer, and a centre buffer drives the halves. The root buffer stands
+  at the cclk pin on the north edge.
+* Trim. Leaf drivers whose flops arrive early get BUFx2 delay buffers at
+  their inputs (about 20 ps each at SS) until they are within 15 ps of the
+  late leaves.
+* Routing. Nets that feed no flop route on M6 and M7. The root, centre, half
+  and first trunk nets of cclk carry a rule of double width and spacing.
+
+The macros are held off the tree and attached afterwards at the trunk net
+that gives the offset of the skew schedule. With three engines and run P8's
+placement the cclk tree has 1,247 leaf drivers (321 leaf buffers and 926
+clock gates, 778 of them copies) under three trunk levels.
+
+The insertion budget at SS is given by level below. A level's figure is
+the delay of its buffer together with the wire that the buffer drives, late
+derate included, on the path to the latest flop. The trial column is the
+clock-tree stage alone on run P8's placement (placement parasitics, M6 wire
+model, derated late, scripts/check_clock.tcl and its expanded path).
+
+=================================  ===========  ==========
+Level                              Budget (ps)  Trial (ps)
+=================================  ===========  ==========
+Pin and root buffer                35           40
+Centre buffer and its wire         60           86
+Half buffer                        40           44
+First trunk level                  40           38
+Second trunk level                 30           31
+Third trunk level                  25           27
+Leaf driver and leaf wire          45           34 to 50
+Routing allowance                  25           --
+Nominal insertion                  300          349 (mean)
+Latest flop                        340          373
+=================================  ===========  ==========
+
+Delay trim is added only to early leaves, so it lifts them toward the
+latest natural leaf and adds nothing to the latest flop; in the trial the
+path to the latest flop still carried two trim buffers, because the trim
+aims at the 90th percentile of the leaf means. The gap to the budget lies in
+the centre buffer's wire, which runs about 100 um from the pin and then
+85 um to each half. The routed trunk nets carry double width, which halves
+their resistance against the trial's wire model. Both limits are judged on
+the routed database at SS.
+
+The lclk and hclk trees are built the same way; they are small, carry no
+offsets and meet their own budgets at the ports.
+
+Run R4 built its tree with the flow's tree builder. Its 148 clock gates drove
+subtrees of three or four levels across the macro columns, the free tree was
+a binary tree of eight or nine levels, and the pin sat on the south edge. The
+latest flop was then at 740 ps and the skew 208 ps at SS, routed (runs
+folder).
 
 8.3 Skew Schedule
 -----------------
@@ -536,27 +603,29 @@ Skew is taken only where a path leaves a macro late. The round loop gains
 nothing from skew overall, because time lent to one stage of the loop is taken
 from the other, so the engines and key stores stay at nominal insertion. The
 port registers also stay at nominal, because the port budgets count from the
-mean arrival. The hold-buffer and table-cache reads spend 218 ps in the macro
-of the 861 ps that a cclk cycle leaves after uncertainty, and then cross 100 to
-150 um of a floorplan dominated by macros into the engine input multiplexers
-and the ownership compare. The first schedule is as follows:
+mean arrival. The first plan clocked the hold-buffer and table-cache macros
+100 ps early for their 218-ps reads. The placed paths showed the read side of
+every macro group with more slack than its input side, so every group is at
+nominal insertion in the schedule in force, which is as follows:
 
-==========================  ==========  =====================================  ==============================
-Group                       Offset      Path                                   Reason
-==========================  ==========  =====================================  ==============================
-HB0 to HB3 clock pins       -100 ps     Read data to engine input and XTS      218 ps in the macro and a long
-                                        staging registers                      route to three engines
-TC0, TC1 clock pins         -100 ps     Read data to the ownership compare     218 ps in the macro
-Registers driving HB and    0           Address, data and enables into the     Placed beside the macro pins to
-TC inputs                               macros                                 absorb the lost 100 ps
-Every other flop and macro  0
-==========================  ==========  =====================================  ==============================
+==========================  ======  =========
+Group                       Offset  Tolerance
+==========================  ======  =========
+HB0 to HB3 clock pins       0       +-40 ps
+TC0, TC1 clock pins         0       +-40 ps
+KSe.0 to KSe.2 clock pins   0       +-40 ps
+XB0 to XB3 read clock pins  0       +-40 ps
+Every flop                  0       skew limit
+==========================  ======  =========
 
-Every offset stays within 120 ps of nominal insertion. Each offset returns as
-hold at the FF corner on the paths it launches, and hold buffers are capped at
-10% of standard-cell area. The tree is built for the registers first, and the
-macro clock pins are then attached at the tap that gives their offset. A
-script of the project compares the routed arrivals with the schedule.
+Nominal insertion is the mean cclk arrival at the flops that carry no offset,
+late-derated, at the corner being judged. A group passes at a corner when the
+arrival at each of its pins lies within the tolerance of nominal plus its
+offset, and every offset with its tolerance stays within 120 ps of nominal.
+The clock check judges the routed tree at SS and at FF. The Skew Schedule
+document gives the slacks behind each group's offset. Each offset returns as
+hold at the FF corner on the paths that it launches, and hold buffers are
+capped at 10% of standard-cell area at each corner.
 
 
 9. Scan
@@ -567,8 +636,10 @@ chains invert. The chains are stitched by location after global placement:
 eight cclk chains, one lclk chain and one hclk chain. No chain mixes clocks,
 and none ends on the first stage of a synchronizer. Clock gates are enabled
 by scan_en in shift. The scan ports stand in the RTL with their outputs tied
-low and are connected at scan insertion. The SRAM macros are not in the
-chains.
+low and are connected at scan insertion, and each scan_in port then drives
+its chain through a BUFx2 placed at the pin. The SRAM macros are not in the
+chains. The flow leaves scan_en free from the clock-tree stage on, so that
+its buffer tree is repaired for slew and the shift paths get hold repair.
 
 
 10. Protocol Models
