@@ -54,3 +54,50 @@ branch adds a clock gate and a subtree of three or four levels below the
 gate's own tree. The next step is a gated subtree of one level (the clock gate
 driving a few leaf buffers) built by the flow's own script, and a flatter free
 tree.
+
+
+Trials of the Flow's Own Tree
+=============================
+
+After run R4, the tree is built by the flow's own script (flow/clock_tree.tcl)
+in place of the tree builder: leaf clusters of at most 28 flops within 32 um,
+clock gates copied once for each cluster of their flops, a trunk of equal-count
+groups with four to eight loads a level, and the leaf balance of T8. Trials
+T9 to T14 are the clock-tree stage alone on run P8's placement (commit
+ef53e29) with the cclk pin moved to the middle of the north edge. The figures
+are from scripts/check_clock.tcl at SS on placement parasitics (M6 wire
+model, late derate): nominal is the mean flop arrival, latest the largest.
+
+=====  ========================================  ========  ========  ========  ============================================
+Trial  Change                                    Nominal   Latest    Skew      What the expanded clock path showed
+                                                 (ps)      (ps)      (ps)
+=====  ========================================  ========  ========  ========  ============================================
+T9     Own tree, LVT, root buffer at the pin     510.8     595.7     205.3     The root net to six top buffers 80 to 170 um
+       driving the six top trunk buffers                                       away took 275 to 367 ps; the leaf balance
+                                                                               read ideal clocks
+T10    A centre buffer among the top buffers     388.5     428.7     74.8      Centre 100 ps and first level 97 to 122 ps,
+                                                                               both in wire
+T11    Two half buffers between the centre and   388.4     425.4     67.2      Centre 89 ps, half 52 ps, first level 47 ps
+       the top buffers
+T12    Leaf balance after the functional         393.6     423.2     53.9      Balance now on propagated, derated arrivals;
+       constraints (propagated clocks)                                         every macro group within its tolerance
+T13    SLVT buffers and gates, the root buffer   386.9     411.4     45.7      Lower levels 15 to 25% faster; the root net
+       driving the two half buffers                                            to the halves took 183 ps
+T14    SLVT with the centre buffer kept          348.5     373.3     42.5      The flow's setting from run P10 on
+=====  ========================================  ========  ========  ========  ============================================
+
+The clock-tree stage with timing repair then ran on two placements of the
+new floorplan. P9 is a trial on run P8's RTL with T12's LVT tree; P10 is run
+R5's placement with T14's tree. Both are at placement parasitics:
+
+=====  ========  ========  ========  ========  ==========  =========  ==============
+Run    SS late   SS skew   FF late   FF skew   Setup (ps)  Hold (ps)  Hold buffers
+       (ps)      (ps)      (ps)      (ps)
+=====  ========  ========  ========  ========  ==========  =========  ==============
+P9     420.4     51.1      274.2     39.0      -1.6        +8.5       7,649
+P10    386.0     51.1      270.3     38.3      +1.3        +8.0       7,419
+=====  ========  ========  ========  ========  ==========  =========  ==============
+
+Run R4's tree needed 14,338 hold buffers at the same stage. The insertion
+limit of 350 ps is still missed at SS on placement parasitics; run R5
+judges it routed (r5_route.rst).
