@@ -11,7 +11,9 @@ RKB_THREADS ?= 6
 # runs on 8.
 RKB_ROUTE_THREADS ?= 8
 
-RKB_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own makefile runs one step at a time: its rules race under -j
+# (2_floorplan.sdc before 2_1_floorplan.sdc exists).
+RKB_ORFS     = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(RKB_ROOT)/flow/config.mk \
                WORK_HOME=$(RKB_WORK) \
                NUM_CORES=$(RKB_THREADS)
