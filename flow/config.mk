@@ -155,4 +155,5 @@ export RKB_GRT_REPAIR_TNS      = 10
 # violations reported rather than running on for hours.
 export DETAILED_ROUTE_END_ITERATION = 30
 export POST_DETAIL_ROUTE_TCL        = $(RKB_FLOW)/route_post.tcl
+export RKB_ROUTE_HOLD_MARGIN        = 10
 export PRE_FINAL_REPORT_TCL = $(RKB_FLOW)/final_report.tcl

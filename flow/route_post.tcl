@@ -18,13 +18,17 @@ proc rkb_extract {name} {
   set spef $::env(RESULTS_DIR)/$name.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+  # The rules hold one RC corner, so one annotation serves both corners; a
+  # copy for each corner took several more GB beside the router's own.
+  read_spef $spef
 }
 
 define_process_corner -ext_model_index 0 X
 set block [ord::get_db_block]
+
+# The routed database as detailed routing left it, for a restart after a
+# failed repair.
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
 
 # ----------------------------------------------------------------------------
 # Hold repair
@@ -38,25 +42,34 @@ sta::redirect_file_end
 
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before $inst 1
+  dict set before $inst [[$inst getMaster] getName]
 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# The route stage clears the flow's hold margin with the other variables
+# of earlier stages, so the margin has a name of its own.
+repair_timing -hold -hold_margin $::env(RKB_ROUTE_HOLD_MARGIN) -verbose
 
 set added {}
+set changed [dict create]
 foreach inst [$block getInsts] {
-  if {![dict exists $before $inst]} {
+  if {![dict exists $before $inst] || [dict get $before $inst] ne [[$inst getMaster] getName]} {
     lappend added $inst
+    dict set changed $inst 1
   }
 }
-utl::info FLW 970 "Hold repair on the routed database added [llength $added] cells."
+utl::info FLW 970 "Hold repair on the routed database added or resized [llength $added] cells."
+if {[llength $added] == 0} {
+  global_route -end_incremental
+  return
+}
 
-# Only the new buffers move: every other cell is locked while they are
-# placed, and their nets lose their wires so that they are routed again.
+# Only the new and resized cells move: every other cell is locked while
+# they are placed, and their nets lose their wires so that they are routed
+# again.
 set held {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![dict exists $changed $inst] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -86,9 +99,4 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
-rkb_extract 5_2_route_post_hold
-sta::redirect_file_append_begin $::env(REPORTS_DIR)/5_2_route_hold.rpt
-rkb_route_slack "extracted, after hold repair"
-report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
-report_checks -path_delay min -corner slow -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
-sta::redirect_file_end
+# The final stage extracts the layout again and reports its timing.

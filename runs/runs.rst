@@ -28,6 +28,9 @@ R3   08d0f3a           global route (trial)   -433.6 (GRT)  -253.2 (GRT)  -50.4 
 P8   ef53e29           detailed place         -62.4         -1.28         -9.8 (ideal)   --           --      --              r4_route.rst
 R4   ef53e29           final layout, GDS,     -121.7        -4.9          -176.3         0            0       18,583 (final)  r4_route.rst
                        whole sign-off
+P9   ef53e29           global route, stopped  -1.6 (tree)   0.0 (tree)    +8.5 (tree)    179 (one     --      --              cts_trials.rst
+                                                                                         gcell)
+P10  b142754           detailed place         -72.5         -9.35         -9.8 (ideal)   --           --      --              r5_route.rst
 ===  ================  =====================  ============  ============  =============  ===========  ======  ==============  =======================
 
 Run P4 is the CI flow (make ci, 6 threads) on a clean clone of commit
