@@ -91,11 +91,11 @@ insertion.
 =========================
 
 Before the tree is built, the clock pins of the 19 macros are taken off their
-nets, so that the tree builder balances the flops and clock gates alone.
-After the tree, each macro clock pin is attached to the ungated tree net whose
-driver's arrival, plus about 0.15 ps a micron of wire to the pin, comes
-nearest to nominal insertion plus the pin's offset. The constraints are then
-read again with the tree built, and timing is repaired. The stage writes each
-macro pin's arrival against its target to the clock-tree reports, and the
-clock check compares the routed tree with this schedule at the slow and the
-fast corner.
+nets, so that the tree is balanced on the flops and clock gates alone. After
+the tree, each macro clock pin gets a buffer of its own, attached to the
+ungated trunk net whose driver's arrival, plus about 0.15 ps a micron of wire
+to the pin and the buffer's delay, comes nearest to nominal insertion plus
+the pin's offset. Arrivals are taken on propagated clocks with the derates of
+the constraints. Timing is then repaired. The stage writes each macro pin's
+arrival against its target to the clock-tree reports, and the clock check
+compares the routed tree with this schedule at the slow and the fast corner.

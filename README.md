@@ -106,12 +106,15 @@ with the run and commit that produced it.
     make ci
 
 This runs the reference model's selftest, `signoff run --only
-lock,design,bench,mutants,coverage`, the four-state reset simulation with its
-bad-input case, the flow through placement, `signoff run --early` on the
-placed database, and the floorplan check with its bad-input case. It takes
-about 45 minutes, over the 20 minutes aimed at. `make model` runs the two
-Murphi models and `make signoff` builds the final layout and runs the
-project's own checks and the whole sign-off (both outside CI).
+lock,design,bench,mutants,coverage`, the bench's discarded-line case, the
+four-state reset simulation with its bad-input case, the flow through
+placement, `signoff run --early` on the placed database, and the floorplan
+check with its bad-input case, three at a time. It took 21 minutes on a clean
+clone of commit 0444561 (CI's setting, empty HOME); one after the other the
+parts took about 45. `make model` runs the two
+Murphi models, `make signoff` builds the final layout and runs the project's
+own checks and the whole sign-off, and `make views` writes the hand-off views
+from the final layout, which `make views-check` reads back (all outside CI).
 
 ## Tools
 
