@@ -87,7 +87,34 @@ write clocks of XB0 to XB3 are on lclk and are attached at nominal lclk
 insertion.
 
 
-5. How the Flow Builds It
+5. Routed Slacks (Run R5)
+=========================
+
+The routed layout of run R5 (extracted parasitics, scripts/macro_slacks.tcl
+at SS and FF) gives the following worst slack on each side of each group,
+over the macros of the group:
+
+==============  =================  =================  =================  ==============
+Group           Read setup,        Input setup,       Read hold,         Input hold,
+                SS (ps)            SS (ps)            FF (ps)            FF (ps)
+==============  =================  =================  =================  ==============
+HB0 to HB3      +447.6 to +495.3   +145.4 to +161.1   +177.9 to +191.8   -4.0 to +7.4
+TC0, TC1        +296.9 to +301.3   +99.7 to +119.2    +176.0 to +183.9   +8.3 to +10.3
+KSe.0 to KSe.2  +251.1 to +381.0   +43.6 to +105.9    +183.9 to +214.3   +3.6 to +21.0
+XB0 to XB3      +300.5 to +415.8   +62.0 to +112.2    +179.5 to +209.0   +6.4 to +11.8
+==============  =================  =================  =================  ==============
+
+A later clock on a group moves slack from its read side to its input side
+and costs input hold at FF, and an earlier one does the reverse. The input
+side at FF has 4 ps or less to spare on HB0 and KSe.0 of engine 2 (HB0 misses
+by 4.0 ps before hold repair), so no group can be clocked later, and the
+input side at SS (43.6 ps on a key store of engine 1) leaves no room for an
+earlier clock that would buy anything: every read side already has 251 ps
+or more. Every group therefore stays at nominal insertion, and no flop group
+is offset, since no failing setup or hold class of run R5 ends at a macro.
+
+
+6. How the Flow Builds It
 =========================
 
 Before the tree is built, the clock pins of the 19 macros are taken off their

@@ -148,3 +148,85 @@ the final layout was made from the step's checkpoint, the routed database
 before hold repair. The hold step therefore did not reach the final layout
 of this run, and the count of changed cells is not explained yet; run R4's
 database had given 5 buffers and 10 nets in the same step.
+
+
+6. Finish and the Project's Checks
+==================================
+
+Fill, extraction and the GDS took 8 minutes. The project's checks on the
+final database (extracted parasitics):
+
+=============================  ==========================================
+Check                          Run R5 (run R4)
+=============================  ==========================================
+cclk at SS                     nominal 306.2 ps, latest 344.6 ps at an XB
+                               read clock pin, flops 285.6 to 344.2 ps,
+                               skew 58.6 ps: pass (R4: 740.0 / 207.5 ps)
+cclk at FF                     nominal 205.6 ps, latest 243.8 ps, skew
+                               55.6 ps: pass (R4: 496.1 / 185.6 ps)
+Macro groups                   every pin within 40 ps of nominal at SS
+                               and FF: pass (R4: one KS pin 48.2 ps early
+                               at FF)
+Largest clock-pin edge         136.6 ps at SS, on a 28-flop leaf
+Hold buffers                   7,419, 3.1% of cell area; needed 769
+                               (0.3%) at SS and 2,802 (1.2%) at FF: pass
+SLVT share / utilization       10.7% / 54.2%: pass
+Scan shift                     ten chains shifted through: pass
+Bad-input tests                cells, clock and scan each fail their check
+=============================  ==========================================
+
+7. Whole Sign-off
+=================
+
+``signoff run signoff/rkb.toml -j 8 --record`` on the final layout, with
+the pending list as run R4 left it. Passed: lock, size, structure,
+placement, design, grid, equiv (with the 733 copied clock gates), bench,
+crossings, coverage, lvs, parasitics, corners, macros, power, constrained,
+exceptions, sdc, gatesim, ir, routing and mutants. Failed or open, with the
+tool's lines:
+
+::
+
+    fail setup/func/SS: -0.032466 ns (at least 0), u_keyexp/word[25]$_DFFE_PP_/QN to u_keyexp/word[7]$_DFFE_PP_/D; 93 of 41781 endpoints miss, by 1.233 ns in all
+    fail hold/func/TT: -0.010178 ns (at least 0), ...; 14 of 41724 endpoints miss
+    fail hold/func/FF: -0.022106 ns (at least 0), ...; 60 of 41724 endpoints miss
+    fail hold/shift/SS: -0.038212 ns (at least 0), scan_in[7] to u_pool/g_engine[2].u_engine/g_next[0].block[26]$_DFF_P_/SI; 7 of 41734 endpoints miss
+    fail slew/func/TT: 135.22 ps (at most 60), u_result_merge/out_data[7]$_DFFE_PP_/CLK; 52 of 19320 pins over
+    fail slew/func/SS: 130 pins over; worst place13450/A 0.3829 ns (at most 0.32)
+    fail rule/M6.W.3: 24 of 'M6 vertical width may not be an even integer multiple of its minimum width'
+    fail rule/M7.W.3: 6 of 'M7 horizontal width may not be an even integer multiple of its minimum width'
+    fail pending/rule/M6.W.2: nothing fails under the pending row rkb:drc:rule/M6.W.2: remove the row
+    fail pending/port_skew/*: nothing fails under the pending row rkb:clocks:port_skew/*: remove the row
+    fail pending/port_buffers: nothing fails under the pending row rkb:electrical:port_buffers: remove the row
+
+The grid's via-stack markers (M6.W.2, V7.M7.EN.1), the mesh port skew and
+the scan_in port buffers are fixed. The two width markers come from the
+double-width rule on the cclk trunk, whose wires are an even multiple of
+the minimum width. The drc deck ran on 154 of 770 windows; runs with seeds
+2 and 3 draw other windows (section 8). The rtl check's result is in the
+record of the run (runs/signoff.csv). The pending list now names exactly
+the items above; a second whole run with it was not made in this session.
+
+======================  ===========================  ========================
+Item                    Run R4                       Run R5
+======================  ===========================  ========================
+Setup, SS               -121.7 ps, 205 endpoints     -32.5 ps, 93 endpoints
+Hold, func FF           -161.1 ps, 4,841 endpoints   -22.1 ps, 60 endpoints
+Hold, shift SS          -176.3 ps                    -38.2 ps
+Clock-pin edge, TT      238.0 ps, 371 pins           135.2 ps, 52 pins
+Mesh port skew, SS      54.9 ps                      pass
+Edge faults, SS         669 pins                     130 pins
+Scan_in port buffers    9 missing                    pass
+drc markers judged      622                          30
+======================  ===========================  ========================
+
+8. Next
+=======
+
+* Hold: the hold step must reroute only the nets of the buffers that
+  repair adds. It counted 1,421 changed cells for 42 that repair reported,
+  and its detailed route then worked on the whole design.
+* Clock-pin edges: leaves of fewer flops within a smaller extent, and the
+  trunk rule at a width that is not an even multiple of the minimum.
+* Setup: the key unit's word recurrence; net repair of the 130 slow edges.
+* RTL proof: the next synthesis has the canonicalize step.

@@ -31,6 +31,8 @@ R4   ef53e29           final layout, GDS,     -121.7        -4.9          -176.3
 P9   ef53e29           global route, stopped  -1.6 (tree)   0.0 (tree)    +8.5 (tree)    179 (one     --      --              cts_trials.rst
                                                                                          gcell)
 P10  b142754           detailed place         -72.5         -9.35         -9.8 (ideal)   --           --      --              r5_route.rst
+R5   b142754           final layout, GDS,     -32.5         -1.23         -38.2 (shift)  0            0       17,585 (final)  r5_route.rst
+                       whole sign-off
 ===  ================  =====================  ============  ============  =============  ===========  ======  ==============  =======================
 
 Run P4 is the CI flow (make ci, 6 threads) on a clean clone of commit

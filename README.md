@@ -38,68 +38,75 @@ since the freeze, each with its reason:
   its decryption and the XTS unit waited for its last line for ever, so 18
   committed lines never left. The run is now one of the bench's runs.
 
-Closed: the specification, reference model, protocol models, RTL, bench (ten
-runs, coverage 100% of lines and 99.85% of branches, mutants caught), the
+Closed: the specification, reference model, protocol models, RTL, bench (16
+runs, coverage 100% of lines and 99.86% of branches, mutants caught), the
 constraints of both modes, the flow through placement, and the clock-domain
-crossings. Placed cclk timing was within 5% of the period in run P7; run P8
-of the current RTL reads -62.4 ps against -44 ps (open). A routed
-layout and its GDS exist (run R4, RTL of commit ef53e29, flow of commit
-70515b2): global routing without overflow, detailed routing on M1 to M7 with
-no router violation and no antenna violation, power on M8 and M9. The whole
-`signoff run` on it ends SIGNOFF OPEN: every check has a figure in both
-modes, and what fails is listed in signoff/pending. Lock, structure, record, size,
-placement, design, grid, bench, coverage, equiv, crossings, lvs, parasitics,
-corners, power, macros, gatesim, ir, exceptions, constrained, sdc, mutants,
-routing and goals pass. The project's own checks (cells, utilization, hold
-buffers, clock tree against the skew schedule, scan shift simulation,
-four-state reset simulation) ran on the final database, each with its
-bad-input test, and `make signoff` runs them with the whole sign-off.
+crossings. The latest layout is run R5 (RTL of commit b142754, flow of
+commit b758e70, synthesis without the canonicalize step of commit 074590b):
+the cclk pin on the north edge, the flow's own clock tree with the clock
+gates copied to the leaves, M7 straps in the grid, global routing without
+overflow, detailed routing with no router or antenna violation, and the
+GDS. On it the project's clock check passes at SS and FF (insertion
+344.6 ps, skew 58.6 ps at SS, every macro group within its tolerance), as do
+the cell check (hold buffers 3.1%, needed 0.3% at SS and 1.2% at FF), the
+scan shift simulation and every bad-input test. The whole `signoff run`
+(with --record) passes lock, size, structure, placement, design, grid,
+equiv, bench, crossings, coverage, lvs, parasitics, corners, macros, power,
+constrained, exceptions, sdc, gatesim, ir, routing and mutants. It is not
+SIGNOFF OPEN: the pending list still named the items that run R5 fixed (the
+power grid's via stacks, the mesh port skew, the scan_in port buffers),
+and the trunk rule broke two width rules that it did not name. The list
+now names exactly what fails in run R5; a second whole run has not been
+made.
 
-Open, each with a row in signoff/pending (runs/r4_route.rst gives the
+Open, each with a row in signoff/pending (runs/r5_route.rst gives the
 tool's lines and the causes):
 
-* slack: setup -121.7 ps at SS (205 endpoints) and hold -176.3 ps at SS and
-  -161.1 ps at FF (up to 4,850 endpoints). Hold was repaired only on
-  placement parasitics; routed, the cclk tree's skew is 207.5 ps at SS.
-* clocks: clock-pin edges up to 238 ps at TT (limit 60 ps) on the gated
-  subtrees, which route over the SRAM columns; port skew of the mesh
-  registers 54.9 ps at SS (limit 44.4 ps).
-* cclk insertion 740.0 ps at SS (limit 350 ps) and skew 207.5 ps (limit
-  80 ps), from scripts/check_clock.tcl; the clock trunk routes on M4 to M7
-  without a non-default rule, not on M6 and M7 under one (review case R11).
-* electrical: the scan enable's buffer tree (edges up to 490 ps, limit
-  320 ps) and nine scan_in ports without a buffer.
-* drc: M6.W.2 (540 markers) and V7.M7.EN.1 (82) at the power grid's M5-to-M8
-  via stacks.
-* rtl: the register-by-register proof against the RTL leaves 3,960
-  registers and 332 macro inputs unproved, while gatesim and equiv pass on
-  the same netlist; the cause is not found yet.
+* slack: setup -32.5 ps at SS (93 endpoints, the key unit's word
+  recurrence); hold -10.2 ps at TT and -22.1 ps at FF in the functional
+  mode, and -38.2 ps in shift mode from scan_in[7]. The hold step on the
+  routed database repaired hold to +10 ps, but its reroute started over
+  and was stopped for time, so the layout has no routed hold repair.
+* clocks: clock-pin edges up to 135.2 ps at TT on 52 of 19,320 pins (limit
+  60 ps), on leaves whose nets route on M2 and M3.
+* electrical: 130 pins over the 320-ps edge limit at SS (382.9 ps worst)
+  on data nets.
+* drc: M6.W.3 (24) and M7.W.3 (6), from the double-width rule on the cclk
+  trunk nets.
+* rtl: registers and macro inputs not proved against the RTL, because
+  synthesis rebuilt or recoded registers under other names; equiv and
+  gatesim pass. The canonicalize step of commit 074590b fixes this on a
+  synthesized netlist (rtl 7 of 7) and is not yet in a layout.
+* Release 1.0 is not made: the design is not signed off.
 
 The table gives each target of the specification against the latest figure,
 with the run and commit that produced it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Line time, sustained 256-byte TLPs | 38 cclk cycles | 37.53 | bench test=workload, ef53e29 |
-| Commit after the MAC beat | 150 cclk cycles | 148.6 | bench test=workload, ef53e29 |
+| Line time, sustained 256-byte TLPs | 38 cclk cycles | 37.53 | bench test=workload, b142754 |
+| Commit after the MAC beat | 150 cclk cycles | 148.6 | bench test=workload, b142754 |
+| Discarded lines on the east port | none | 0 of 80 lines of 20 discarded TLPs | bench test=workload, b142754 |
 | Key-store port waits | 0 | 0 | bench test=workload, 08d0f3a |
-| cclk setup at SS, placed | within 5% (-44 ps) before the tree | -15.3 ps (P7); -62.4 ps (P8, open) | runs P7 (08d0f3a), P8 (ef53e29) |
-| lclk, hclk setup at SS, placed | within 5% | +146.3 ps, +1,829.8 ps | run P8 |
-| Setup at SS, routed, both modes | 0 ps | -121.7 ps, TNS -4.9 ns (open) | run R4, signoff slack |
-| Hold at SS / TT / FF, routed, both modes | 0 ps | -176.3 / -166.0 / -161.1 ps (open) | run R4, signoff slack |
-| cclk insertion / skew at SS | 350 ps / 80 ps | 740.0 / 207.5 ps (open); FF 496.1 / 185.6 ps | run R4, scripts/check_clock.tcl |
-| Clock-pin edge at TT | 60 ps | 238.0 ps, 371 pins over (open) | run R4, signoff clocks |
-| Deliberate offsets | within 120 ps | none; macros within 40 ps of nominal at SS, one 48.2 ps early at FF (open) | run R4, doc/skew_schedule.rst |
-| Hold buffers | 10% of std-cell area | 5.6% (14,338 buffers) | run R4, scripts/check_cells.tcl |
-| SLVT share | 32% of cells | 9.1% | run R4, scripts/check_cells.tcl |
-| Outline | 1.6:1 at 52% | 1.600:1, 52.6% with the frozen netlist | doc/plan.rst 11.1 |
-| Utilization, final | -- | 55.6% with macros | run R4, scripts/check_cells.tcl |
-| Signal layers | M1 to M7, M8/M9 power | routed on M2 to M7, 0 router violations; drc: 622 markers at grid via stacks (open) | run R4, signoff drc and routing |
-| Static IR drop | 3% per rail | 0.94% VDD, 0.93% VSS, fed over the M9 pin shapes | run R4, signoff ir |
-| Power | -- | 139.2 mW | run R4, signoff power |
-| Cell count | about 50,000 (estimate) | 114,461 synthesized cells | run R4, signoff size |
-| Coverage | 90% lines and branches | 100% / 99.85% | signoff coverage, run R4's whole run |
-| Mutants | 85% / 70% | 29 of 30, 19 of 20 | signoff mutants, run R4's whole run |
+| cclk setup at SS, placed | within 5% (-44 ps) before the tree | -72.5 ps (P10, open); -43.8 ps with the canonicalize step | run P10 (b142754), CI on 0444561 |
+| Setup at SS, routed, both modes | 0 ps | -32.5 ps, TNS -1.23 ns (open) | run R5, signoff slack |
+| Hold at SS / TT / FF, routed, func | 0 ps | pass / -10.2 / -22.1 ps (open) | run R5, signoff slack |
+| Hold at SS / TT / FF, routed, shift | 0 ps | -38.2 / -33.9 / -33.7 ps (open) | run R5, signoff slack |
+| cclk insertion / skew at SS | 350 ps / 80 ps | 344.6 / 58.6 ps; FF 243.8 / 55.6 ps | run R5, scripts/check_clock.tcl |
+| Mesh port skew | 44.4 ps | pass | run R5, signoff clocks |
+| Clock-pin edge at TT | 60 ps | 135.2 ps, 52 pins over (open) | run R5, signoff clocks |
+| Deliberate offsets | within 120 ps | none; every macro group within 40 ps of nominal at SS and FF | run R5, doc/skew_schedule.rst |
+| Hold buffers | 10% of std-cell area | 3.1% in all (7,419); needed 0.3% at SS, 1.2% at FF | run R5, scripts/check_cells.tcl |
+| SLVT share | 32% of cells | 10.7% | run R5, scripts/check_cells.tcl |
+| Outline | 1.6:1 at 52%, at most 74,010 um2 | 1.600:1, 73,164 um2 | doc/plan.rst 11.1 |
+| Utilization, final | -- | 54.2% with macros | run R5, scripts/check_cells.tcl |
+| Signal layers | M1 to M7, M8/M9 power | routed on M2 to M7, 0 router violations; drc: 30 width markers on the ruled trunk (open) | run R5, signoff drc and routing |
+| Static IR drop | 3% per rail | pass, over the M9 pin shapes | run R5, signoff ir |
+| Detailed routing memory | below the machine's 47 GB | 22.0 GB peak on 8 threads | run R5 |
+| Cell count | about 50,000 (estimate) | 114,461 synthesized cells (run R4's netlist) | signoff size |
+| Coverage | 90% lines and branches | 100% / 99.86% | signoff coverage, run R5's whole run |
+| Mutants | 85% / 70% | 29 of 30, 19 of 20 | signoff mutants, run R5's whole run |
+| CI time | about 20 minutes | 21 minutes | clean clone of 0444561 |
 
 ## Test
 
