@@ -11,8 +11,9 @@ macros and a single supply pair.
 
 Behaviour at the ports and registers is specified in the Sepiolite-RKB
 Interface Specification, and the derivation of the budgets in the
-Sepiolite-RKB Design Specification. Measured figures are those of run R4, the
-latest routed layout, and the block is not signed off yet. A figure marked
+Sepiolite-RKB Design Specification. Clock figures are those of run R5, the
+latest routed layout; the other measured figures are those of run R4 where
+they name it. The block is not signed off yet. A figure marked
 (estimate) rests on the typical-only SRAM views (section 10).
 
 
@@ -93,34 +94,33 @@ mesh port registers, so that the two sides of the channel see the same edge.
 The root port and the AHB fabric are asynchronous to cclk, and their mean
 arrivals are given so that their own budgets can be checked.
 
-The clock figures will change with the next clock tree, so they are collected
-in the one table below, taken from run R4 with extracted parasitics. Run R4
-still had the cclk pin at the middle of the south edge.
+The clock figures are collected in the one table below, taken from run R5
+with extracted parasitics (sign-off's clocks and slack checks, and
+scripts/check_clock.tcl for insertion, skew and the FF clock-pin edge).
 
 ====================================================  ===========  ===========  ===========  =============
-Figure, run R4                                        SS           TT           FF           Limit
+Figure, run R5                                        SS           TT           FF           Limit
 ====================================================  ===========  ===========  ===========  =============
-cclk insertion, latest flop                           740.0 ps     n/a          496.1 ps     350 ps at SS
-cclk skew among flops without an offset               207.5 ps     n/a          185.6 ps     80 ps at SS
-Mean cclk arrival at the 338 mesh port registers      555.3 ps     420.6 ps     343.2 ps     Matched by
+cclk insertion, latest flop                           344.6 ps     n/a          243.8 ps     350 ps at SS
+cclk skew among flops without an offset               58.6 ps      n/a          55.6 ps      80 ps at SS
+Mean cclk arrival at the 338 mesh port registers      285.1 ps     224.8 ps     192.2 ps     Matched by
                                                                                              the mesh stop
-Skew of the mesh port registers about their mean      54.9 ps      46.5 ps      41.5 ps      44.4 ps
-Mean lclk arrival at the 286 root port registers      174.3 ps     127.1 ps     100.4 ps
-Skew of the root port registers about their mean      16.6 ps      13.9 ps      12.6 ps      50 ps
-Mean hclk arrival at the 87 AHB port registers        109.5 ps     79.9 ps      63.3 ps
-Skew of the AHB port registers about their mean       2.7 ps       2.1 ps       2.2 ps       200 ps
-Worst output setup slack, all outputs (mesh port)     +77.1 ps     +135.4 ps    +167.5 ps    0 ps
-Worst output hold slack, all outputs (mesh port)      +72.8 ps     +40.7 ps     +22.4 ps     0 ps
-Largest clock-pin edge                                289.4 ps     238.0 ps     n/a          60 ps at TT
-Macro clock pins against nominal insertion            Within       n/a          One 48.2 ps  40 ps
-                                                      40 ps                     early
+Skew of the mesh port registers about their mean      15.6 ps      15.2 ps      15.3 ps      44.4 ps
+Mean lclk arrival at the 286 root port registers      152.9 ps     117.1 ps     97.9 ps
+Skew of the root port registers about their mean      19.4 ps      16.1 ps      14.2 ps      50 ps
+Mean hclk arrival at the 87 AHB port registers        129.1 ps     97.6 ps      80.1 ps
+Skew of the AHB port registers about their mean       4.4 ps       3.9 ps       3.9 ps       200 ps
+Worst output setup slack, all outputs                 +59.0 ps     +123.0 ps    +153.8 ps    0 ps
+Worst output hold slack, all outputs                  +107.4 ps    +76.9 ps     +57.9 ps     0 ps
+Largest clock-pin edge                                136.6 ps     135.2 ps     137.4 ps     60 ps at TT
+Macro clock pins against nominal insertion            Within 40    n/a          Within 40    40 ps
+                                                      ps                        ps
 ====================================================  ===========  ===========  ===========  =============
 
 The cclk schedule carries no deliberate offset. Every flop, the port registers
 and every macro clock pin are meant to be at nominal insertion, with a
 tolerance of 40 ps for a macro pin (Sepiolite-RKB cclk Skew Schedule, section
-4). Insertion, flop skew, the mesh port skew at SS and TT, the clock-pin edge
-and the macro pin at FF are open in run R4.
+4). The clock-pin edge is open in run R5.
 
 
 3. Port Budgets

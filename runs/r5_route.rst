@@ -203,8 +203,12 @@ The grid's via-stack markers (M6.W.2, V7.M7.EN.1), the mesh port skew and
 the scan_in port buffers are fixed. The two width markers come from the
 double-width rule on the cclk trunk, whose wires are an even multiple of
 the minimum width. The drc deck ran on 154 of 770 windows; runs with seeds
-2 and 3 draw other windows (section 8). The rtl check's result is in the
-record of the run (runs/signoff.csv). The pending list now names exactly
+2 and 3 drew other windows and found only the same two rules (34 and 8
+markers, 24 and 6). The rtl check left 3,211 of 19,508 registers and 332
+macro inputs unproved (run R4: 3,960), on a netlist synthesized without the
+canonicalize step. IR drop was 1.23% (8.6 mV) and power 140.6 mW; the mesh
+port skew 15.6 ps at SS. The verdict was SIGNOFF FAIL (drc, clocks and
+electrical failed on the stale and new rows, rtl and slack open). The pending list now names exactly
 the items above; a second whole run with it was not made in this session.
 
 ======================  ===========================  ========================

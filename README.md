@@ -55,7 +55,9 @@ equiv, bench, crossings, coverage, lvs, parasitics, corners, macros, power,
 constrained, exceptions, sdc, gatesim, ir, routing and mutants. It is not
 SIGNOFF OPEN: the pending list still named the items that run R5 fixed (the
 power grid's via stacks, the mesh port skew, the scan_in port buffers),
-and the trunk rule broke two width rules that it did not name. The list
+and the trunk rule broke two width rules that it did not name (SIGNOFF
+FAIL: drc, clocks and electrical failed, rtl and slack open). The drc
+check with seeds 2 and 3 found only the same two rules. The list
 now names exactly what fails in run R5; a second whole run has not been
 made.
 
@@ -73,7 +75,7 @@ tool's lines and the causes):
   on data nets.
 * drc: M6.W.3 (24) and M7.W.3 (6), from the double-width rule on the cclk
   trunk nets.
-* rtl: registers and macro inputs not proved against the RTL, because
+* rtl: 3,211 registers and 332 macro inputs not proved against the RTL, because
   synthesis rebuilt or recoded registers under other names; equiv and
   gatesim pass. The canonicalize step of commit 074590b fixes this on a
   synthesized netlist (rtl 7 of 7) and is not yet in a layout.
@@ -93,7 +95,7 @@ with the run and commit that produced it.
 | Hold at SS / TT / FF, routed, func | 0 ps | pass / -10.2 / -22.1 ps (open) | run R5, signoff slack |
 | Hold at SS / TT / FF, routed, shift | 0 ps | -38.2 / -33.9 / -33.7 ps (open) | run R5, signoff slack |
 | cclk insertion / skew at SS | 350 ps / 80 ps | 344.6 / 58.6 ps; FF 243.8 / 55.6 ps | run R5, scripts/check_clock.tcl |
-| Mesh port skew | 44.4 ps | pass | run R5, signoff clocks |
+| Mesh port skew | 44.4 ps | 15.6 ps at SS | run R5, signoff clocks |
 | Clock-pin edge at TT | 60 ps | 135.2 ps, 52 pins over (open) | run R5, signoff clocks |
 | Deliberate offsets | within 120 ps | none; every macro group within 40 ps of nominal at SS and FF | run R5, doc/skew_schedule.rst |
 | Hold buffers | 10% of std-cell area | 3.1% in all (7,419); needed 0.3% at SS, 1.2% at FF | run R5, scripts/check_cells.tcl |
@@ -101,7 +103,8 @@ with the run and commit that produced it.
 | Outline | 1.6:1 at 52%, at most 74,010 um2 | 1.600:1, 73,164 um2 | doc/plan.rst 11.1 |
 | Utilization, final | -- | 54.2% with macros | run R5, scripts/check_cells.tcl |
 | Signal layers | M1 to M7, M8/M9 power | routed on M2 to M7, 0 router violations; drc: 30 width markers on the ruled trunk (open) | run R5, signoff drc and routing |
-| Static IR drop | 3% per rail | pass, over the M9 pin shapes | run R5, signoff ir |
+| Static IR drop | 3% per rail | 1.23% (8.6 mV), over the M9 pin shapes | run R5, signoff ir |
+| Power | -- | 140.6 mW (macros 103.6 mW, estimate) | run R5, signoff power |
 | Detailed routing memory | below the machine's 47 GB | 22.0 GB peak on 8 threads | run R5 |
 | Cell count | about 50,000 (estimate) | 114,461 synthesized cells (run R4's netlist) | signoff size |
 | Coverage | 90% lines and branches | 100% / 99.86% | signoff coverage, run R5's whole run |
