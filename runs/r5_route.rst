@@ -182,7 +182,7 @@ Bad-input tests                cells, clock and scan each fail their check
 the pending list as run R4 left it. Passed: lock, size, structure,
 placement, design, grid, equiv (with the 733 copied clock gates), bench,
 crossings, coverage, lvs, parasitics, corners, macros, power, constrained,
-exceptions, sdc, gatesim, ir, routing and mutants. Failed or open, with the
+exceptions, sdc, gatesim, ir, routing, mutants and goals. Failed or open, with the
 tool's lines:
 
 ::

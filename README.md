@@ -52,7 +52,7 @@ the cell check (hold buffers 3.1%, needed 0.3% at SS and 1.2% at FF), the
 scan shift simulation and every bad-input test. The whole `signoff run`
 (with --record) passes lock, size, structure, placement, design, grid,
 equiv, bench, crossings, coverage, lvs, parasitics, corners, macros, power,
-constrained, exceptions, sdc, gatesim, ir, routing and mutants. It is not
+constrained, exceptions, sdc, gatesim, ir, routing, mutants and goals. It is not
 SIGNOFF OPEN: the pending list still named the items that run R5 fixed (the
 power grid's via stacks, the mesh port skew, the scan_in port buffers),
 and the trunk rule broke two width rules that it did not name (SIGNOFF
