@@ -534,7 +534,8 @@ flops that are not deliberately offset. The tree is built by the flow's own
 script at the clock-tree stage, from the leaves up, as follows:
 
 * Leaves. The flops of each clock domain are cut at the median of their
-  longer side until a cluster holds at most 28 flops within 32 um. A free
+  longer side until a cluster holds at most 28 flops (20 behind a clock
+  gate) within 20 um. A free
   cluster gets a leaf buffer at its centre (BUFx4 to BUFx24 by load). The
   flops of each clock gate are clustered the same way and the gate is copied
   once for each cluster, so that a copy drives its cluster directly in place
@@ -550,7 +551,16 @@ script at the clock-tree stage, from the leaves up, as follows:
   their inputs (about 20 ps each at SS) until they are within 15 ps of the
   late leaves.
 * Routing. Nets that feed no flop route on M6 and M7. The root, centre, half
-  and first trunk nets of cclk carry a rule of double width and spacing.
+  and first trunk nets of cclk carry a wide-wire rule: 0.16 um, the second
+  width of the M6 and M7 width table (five times the minimum), at the
+  layers' wide-wire spacing of 0.072 um.
+
+Run R5 used leaves of up to 32 um and a trunk rule of twice the minimum
+width. Routed, 52 flops had clock-pin edges over the 60-ps limit at TT (up
+to 135 ps), all on leaf nets of about 30 by 25 um, where the wire and not the
+driver sets the edge; and the double width, which the width table does not
+hold, left 30 width markers (M6.W.3, M7.W.3) at the ends of the trunk wires.
+Run R6 takes the leaf extent to 20 um and the trunk width to 0.16 um.
 
 The macros are held off the tree and attached afterwards at the trunk net
 that gives the offset of the skew schedule. With three engines and run P8's
@@ -583,8 +593,8 @@ latest natural leaf and adds nothing to the latest flop; in the trial the
 path to the latest flop still carried two trim buffers, because the trim
 aims at the 90th percentile of the leaf means. The gap to the budget lies in
 the centre buffer's wire, which runs about 100 um from the pin and then
-85 um to each half. The routed trunk nets carry double width, which halves
-their resistance against the trial's wire model. Both limits are judged on
+85 um to each half. The routed trunk nets carry the wide-wire rule, which
+cuts their resistance to a fifth of the trial's wire model. Both limits are judged on
 the routed database at SS.
 
 The lclk and hclk trees are built the same way; they are small, carry no

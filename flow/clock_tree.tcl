@@ -4,10 +4,16 @@
 
 # Leaf drivers: buffers for free flops, clock gate copies for gated ones.
 # A gate copy drives fewer flops: ICGx5 with 26 flops gave a clock-pin edge
-# of 89 ps at SS in the trial on run P8's placement.
+# of 89 ps at SS in the trial on run P8's placement. Routed, run R5's
+# clusters of up to 32 um had clock-pin edges up to 135 ps at TT (limit
+# 60 ps) on 52 pins, all on nets of about 30 by 25 to 31 um: the edge there
+# comes from the wire, not the driver (a BUFx16f with 28 flops was the worst,
+# ICGx5 copies with 5 to 18 flops followed). The wire's delay goes with the
+# square of its length, so clusters are held to 20 um, which puts those nets
+# near 50 ps.
 set ::rkb_leaf_count   28
 set ::rkb_gate_count   20
-set ::rkb_leaf_extent  32.0
+set ::rkb_leaf_extent  20.0
 set ::rkb_trunk_fanout 8
 
 # Buffers by largest load in fF, smallest first. SLVT takes about a sixth

@@ -7,20 +7,25 @@
 # clock gates now sit at the leaves, so the trunk alone goes up.
 set_routing_layers -clock M6-M7
 
-# Double width and spacing on the root, centre, half and first trunk nets of
-# cclk. Congested, the global router drops such a rule one net at a time and
+# A wide-wire rule on the root, centre, half and first trunk nets of cclk.
+# Congested, the global router drops such a rule one net at a time and
 # starts 30 more rounds for each: 733 ruled nets in run R2, and in the P9
 # trial one lclk trunk net beside the crossing-buffer column (overflow 179 in
 # one gcell after 30 rounds). The small lclk and hclk trees go without it.
+#
+# Run R5 used twice the minimum width, which the M6 and M7 width table
+# (0.032, 0.16, 0.288 um and up) does not hold, and the drc check flagged
+# the wires' ends (M6.W.3, M7.W.3: no even multiple of the minimum width).
+# The rule now takes the table's second width, 0.16 um (five times the
+# minimum), with the wide-wire spacing of the layers' spacing table
+# (0.072 um for wires wider than 0.033 um).
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
-set units [expr {double([$tech getDbUnitsPerMicron])}]
 set widths {}
 set spacings {}
 foreach name {M6 M7} {
-  set layer [$tech findLayer $name]
-  lappend widths   $name [expr {2 * [$layer getWidth] / $units}]
-  lappend spacings $name [expr {2 * [$layer getSpacing] / $units}]
+  lappend widths   $name 0.16
+  lappend spacings $name 0.072
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 set rule [$block findNonDefaultRule clock_trunk]

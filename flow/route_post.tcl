@@ -1,10 +1,16 @@
 # ============================================================================
-# route_post.tcl -- hold repair on the routed database
+# route_post.tcl -- ECO on the routed database: nets, setup, hold, shift hold
 # ============================================================================
 
 # Hold repair on global-route parasitics placed about 60 buffers a minute in
-# run R4, so hold is repaired here, on extracted parasitics at both corners,
-# and only the nets of the new buffers are routed again.
+# run R4, so the last repairs are made here, on extracted parasitics at both
+# corners, and only the nets of new and resized cells are routed again.
+#
+# Run R5's first attempt compared cells by their Tcl handles and counted
+# 1,421 cells as changed where repair reported 42; the step now compares by
+# instance name and master, and the repairs may not swap pins or remove
+# buffers (either would change a net's pins without changing a cell), so the
+# cells that it lists are exactly the ones whose nets change.
 
 proc rkb_route_slack {label} {
   puts "==== $label"
@@ -12,6 +18,7 @@ proc rkb_route_slack {label} {
   report_tns -min -digits 1
   report_worst_slack -max -digits 1
   report_tns -max -digits 1
+  report_check_types -max_slew -max_capacitance -violators
 }
 
 proc rkb_extract {name} {
@@ -23,43 +30,91 @@ proc rkb_extract {name} {
   read_spef $spef
 }
 
+# name -> master of every instance
+proc rkb_masters {block} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
 define_process_corner -ext_model_index 0 X
 set block [ord::get_db_block]
+set margin $::env(RKB_ROUTE_HOLD_MARGIN)
 
 # The routed database as detailed routing left it, for a restart after a
 # failed repair.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
 
-# ----------------------------------------------------------------------------
-# Hold repair
-# ----------------------------------------------------------------------------
+# The constraints again, so that the port budgets count from the routed
+# tree's mean arrival, as sign-off's do.
+set ::clock_tree_built 1
+read_sdc $::env(RKB_CONSTRAINTS)/func.sdc
+unset_case_analysis [get_ports scan_en]
+rkb_extract 5_2_route_pre_eco
 
-rkb_extract 5_2_route_pre_hold
-sta::redirect_file_begin $::env(REPORTS_DIR)/5_2_route_hold.rpt
-rkb_route_slack "extracted, before hold repair"
+sta::redirect_file_begin $::env(REPORTS_DIR)/5_2_route_eco.rpt
+rkb_route_slack "extracted, before the ECO"
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
 sta::redirect_file_end
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before $inst [[$inst getMaster] getName]
-}
-
+set before [rkb_masters $block]
 global_route -start_incremental
-# The route stage clears the flow's hold margin with the other variables
-# of earlier stages, so the margin has a name of its own.
-repair_timing -hold -hold_margin $::env(RKB_ROUTE_HOLD_MARGIN) -verbose
 
-set added {}
-set changed [dict create]
-foreach inst [$block getInsts] {
-  if {![dict exists $before $inst] || [dict get $before $inst] ne [[$inst getMaster] getName]} {
-    lappend added $inst
-    dict set changed $inst 1
+# Nets: slew, capacitance and wire length on extracted parasitics.
+repair_design -verbose
+
+# Setup on every failing endpoint, in a bounded number of passes, without
+# pin swaps or buffer removal. On run R5's routed database, repair of the
+# worst 10% (the bound at global route) sized 95 cells in a few minutes.
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffer_removal \
+  -repair_tns 100 -max_passes $::env(RKB_GRT_REPAIR_PASSES) -verbose
+
+# Hold at both corners in the functional mode.
+repair_timing -hold -hold_margin $margin -skip_pin_swap -skip_buffer_removal -verbose
+
+# Shift mode: the scan inputs, which the functional constraints exclude from
+# hold, get the shift mode's input budget (0 ps after the clock's mean
+# arrival), and hold is repaired on them too. scan_en is already free, so
+# the chains' own links were in the functional repair above.
+set scan_inputs [get_ports {scan_in[*]}]
+unset_path_exceptions -hold -from $scan_inputs
+foreach {clock ports} {cclk {0 1 2 3 4 5 6 7} lclk {8} hclk {9}} {
+  set group [get_ports [lmap i $ports {string cat "scan_in\[$i\]"}]]
+  unset_input_delay -min -clock $clock $group
+  set_input_delay {*}[at_mean_arrival $clock] -min 0 $group
+}
+if {[llength [find_timing_paths -path_delay min -from $scan_inputs]] == 0} {
+  utl::error FLW 974 "No hold path from the scan inputs under the shift budget."
+}
+sta::redirect_file_append_begin $::env(REPORTS_DIR)/5_2_route_eco.rpt
+puts "==== scan inputs under the shift budget, before repair"
+report_checks -path_delay min -from [get_ports {scan_in[*]}] -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+sta::redirect_file_end
+repair_timing -hold -hold_margin $margin -skip_pin_swap -skip_buffer_removal -verbose
+
+set after [rkb_masters $block]
+set changed {}
+set changed_names [dict create]
+set removed 0
+dict for {name master} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $master} {
+    lappend changed [$block findInst $name]
+    dict set changed_names $name 1
   }
 }
-utl::info FLW 970 "Hold repair on the routed database added or resized [llength $added] cells."
-if {[llength $added] == 0} {
+dict for {name master} $before {
+  if {![dict exists $after $name]} {
+    incr removed
+  }
+}
+utl::info FLW 970 "The ECO added or resized [llength $changed] cells and removed $removed."
+if {$removed > 0} {
+  utl::error FLW 972 "The ECO removed cells; their nets' wires would be left behind."
+}
+if {[llength $changed] == 0} {
   global_route -end_incremental
   return
 }
@@ -69,7 +124,7 @@ if {[llength $added] == 0} {
 # again.
 set held {}
 foreach inst [$block getInsts] {
-  if {![dict exists $changed $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -80,15 +135,24 @@ foreach inst $held {
 }
 
 set touched [dict create]
-foreach inst $added {
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched $net 1
+      dict set touched [$net getName] $net
     }
   }
 }
-foreach net [dict keys $touched] {
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+      ![dict exists $touched [$net getName]]} {
+    incr unwired
+  }
+}
+utl::info FLW 973 "$unwired untouched nets without wires."
+dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
