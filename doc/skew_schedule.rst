@@ -87,31 +87,34 @@ write clocks of XB0 to XB3 are on lclk and are attached at nominal lclk
 insertion.
 
 
-5. Routed Slacks (Run R5)
+5. Routed Slacks (Run R6)
 =========================
 
-The routed layout of run R5 (extracted parasitics, scripts/macro_slacks.tcl
-at SS and FF) gives the following worst slack on each side of each group,
-over the macros of the group:
+The routed layout of run R6 after its ECO step (extracted parasitics,
+scripts/macro_slacks.tcl at SS and FF on the final database before the
+flavour swaps, which touch only egress cells) gives the following worst
+slack on each side of each group, over the macros of the group:
 
 ==============  =================  =================  =================  ==============
 Group           Read setup,        Input setup,       Read hold,         Input hold,
                 SS (ps)            SS (ps)            FF (ps)            FF (ps)
 ==============  =================  =================  =================  ==============
-HB0 to HB3      +447.6 to +495.3   +145.4 to +161.1   +177.9 to +191.8   -4.0 to +7.4
-TC0, TC1        +296.9 to +301.3   +99.7 to +119.2    +176.0 to +183.9   +8.3 to +10.3
-KSe.0 to KSe.2  +251.1 to +381.0   +43.6 to +105.9    +183.9 to +214.3   +3.6 to +21.0
-XB0 to XB3      +300.5 to +415.8   +62.0 to +112.2    +179.5 to +209.0   +6.4 to +11.8
+HB0 to HB3      +454.4 to +496.0   +46.4 to +59.7     +166.1 to +179.7   +13.3 to +15.7
+TC0, TC1        +268.4 to +284.9   +71.5 to +90.6     +175.5 to +180.1   +11.9 to +13.5
+KSe.0 to KSe.2  +225.1 to +352.4   +5.2 to +89.7      +166.2 to +217.2   +11.1 to +19.3
+XB0 to XB3      +200.7 to +377.1   +37.6 to +64.9     +177.6 to +180.5   +12.2 to +13.6
 ==============  =================  =================  =================  ==============
 
 A later clock on a group moves slack from its read side to its input side
 and costs input hold at FF, and an earlier one does the reverse. The input
-side at FF has 4 ps or less to spare on HB0 and KSe.0 of engine 2 (HB0 misses
-by 4.0 ps before hold repair), so no group can be clocked later, and the
-input side at SS (43.6 ps on a key store of engine 1) leaves no room for an
-earlier clock that would buy anything: every read side already has 251 ps
-or more. Every group therefore stays at nominal insertion, and no flop group
-is offset, since no failing setup or hold class of run R5 ends at a macro.
+side at SS is the smaller side of every group (+5.2 ps on key store 0 of
+engine 2, the least), so no group can be clocked later; an earlier clock
+would give its input side more setup at the cost of input hold at FF, which
+has 11.1 ps or more to spare after the ECO step's hold repair, and of read
+setup, which has 200 ps or more. No failing setup or hold class of run R6
+ends at a macro, so nothing is bought by either move: every group stays at
+nominal insertion, and no flop group is offset. Run R5's figures (before
+any routed hold repair: HB0 input hold -4.0 ps at FF) are in its record.
 
 
 6. How the Flow Builds It

@@ -157,3 +157,8 @@ export DETAILED_ROUTE_END_ITERATION = 30
 export POST_DETAIL_ROUTE_TCL        = $(RKB_FLOW)/route_post.tcl
 export RKB_ROUTE_HOLD_MARGIN        = 10
 export PRE_FINAL_REPORT_TCL = $(RKB_FLOW)/final_report.tcl
+# Setup misses left on the finished layout are met by swapping combinational
+# LVT cells on the failing paths to their SLVT twin (same outline and pins).
+export POST_FINAL_REPORT_TCL = $(RKB_FLOW)/final_swap.tcl
+export RKB_SWAP_MAX          = 200
+export RKB_SWAP_HOLD_FLOOR   = 5
