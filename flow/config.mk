@@ -158,7 +158,7 @@ export POST_DETAIL_ROUTE_TCL        = $(RKB_FLOW)/route_post.tcl
 export RKB_ROUTE_HOLD_MARGIN        = 10
 export PRE_FINAL_REPORT_TCL = $(RKB_FLOW)/final_report.tcl
 # Setup misses left on the finished layout are met by swapping combinational
-# LVT cells on the failing paths to their SLVT twin (same outline and pins).
-export POST_FINAL_REPORT_TCL = $(RKB_FLOW)/final_swap.tcl
+# LVT cells on the failing paths to their SLVT twin (same outline and pins),
+# in a step of its own after the finish stage (flow/flow.mk).
 export RKB_SWAP_MAX          = 200
 export RKB_SWAP_HOLD_FLOOR   = 5

@@ -4,11 +4,14 @@
 #
 # Run R6's ECO step (route_post.tcl) repaired setup to +0.5 ps on the first
 # routing's extraction; its hold buffers and the second routing then left 5
-# endpoints of the egress line pointer at -14.1 ps. Here, after the final
-# report has extracted the finished layout and read its SPEF, combinational
-# LVT cells on the worst setup paths take their SLVT twin. A twin has the
-# same outline and pins, so no wire moves, nothing is routed again and the
-# SPEF stays valid; the stage's database, DEF and netlist are written again.
+# endpoints of the egress line pointer at -14.1 ps. Here, on the finish
+# stage's database and its SPEF (flow/final_swap_run.tcl loads both),
+# combinational LVT cells on the worst setup paths take their SLVT twin. A
+# twin has the same outline and pins, so no wire moves, nothing is routed
+# again and the SPEF stays valid; the database, DEF and netlist are written
+# again. The step does not extract: extraction reorders the database's wires
+# in memory, and a DEF written after it (in the finish stage's own closing
+# hook, run R6's first attempt) came out 94 MB against 173 MB.
 # A swap that takes the worst hold slack (either corner) below
 # RKB_SWAP_HOLD_FLOOR ps, or below the starting figure if that is lower, is
 # undone.

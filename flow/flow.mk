@@ -40,5 +40,9 @@ grt: cts
 route: grt
 	$(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) route
 
+# The finish stage, then the flavour swaps on its database and extraction
+# (flow/final_swap.tcl), then the GDS again from the swapped database.
 finish: route
 	$(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) finish
+	$(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) run RUN_SCRIPT=$(RKB_ROOT)/flow/final_swap_run.tcl
+	$(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) do-gds
