@@ -33,6 +33,9 @@ P9   ef53e29           global route, stopped  -1.6 (tree)   0.0 (tree)    +8.5 (
 P10  b142754           detailed place         -72.5         -9.35         -9.8 (ideal)   --           --      --              r5_route.rst
 R5   b142754           final layout, GDS,     -32.5         -1.23         -38.2 (shift)  0            0       17,585 (final)  r5_route.rst
                        whole sign-off
+R6   b142754           final layout, GDS,     +3.2          0.0           +2.0           0            0       17,907 (final)  r6_route.rst
+                       ECO, swaps, whole
+                       sign-off
 ===  ================  =====================  ============  ============  =============  ===========  ======  ==============  =======================
 
 Run P4 is the CI flow (make ci, 6 threads) on a clean clone of commit
@@ -46,3 +49,13 @@ violation count is 0 after nine rounds. Its global-route figures were -79.7
 ps setup and -167.3 ps hold.
 
 Clock-tree trials T1 to T7 on run P4's placement are in cts_trials.rst.
+
+Run R6 is the first layout of a netlist synthesized with the canonicalize
+step, and the first with the ECO step on the routed database and the
+flavour swaps after the finish stage. Its setup figure is the flow's own
+extraction after the swaps (sign-off read -14.1 ps before them, when the
+flow's extraction read the same); its hold figure is sign-off's worst over
+both modes and all corners before the swaps. The swaps ran on R6's finish
+database in a work folder of their own (r6eco), which holds the final
+layout.
+
