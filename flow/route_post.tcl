@@ -95,6 +95,58 @@ report_checks -path_delay min -from [get_ports {scan_in[*]}] -group_path_count 1
 sta::redirect_file_end
 repair_timing -hold -hold_margin $margin -skip_pin_swap -skip_buffer_removal -verbose
 
+# Net repair again, with a wire estimate on the nets of new and resized
+# cells. The repairs above see extracted parasitics for the nets that were
+# there and none for the nets that they create (EST-0027: no estimated
+# parasitics), so in run R6 their long-wire and hold buffers were sized as
+# if those nets had no wire, and 89 pins ended over the slew limit at SS. The
+# nets of changed cells lose their wires and are routed again, so a
+# placement (Steiner) estimate is the right model for them: each gets one
+# (est::estimate_parasitic_net), and net repair runs again, until a round
+# adds no cell. A test on a placed block showed a new buffer's net at 0 wire
+# capacitance before the estimate and 1.2 fF after it.
+proc rkb_estimate_changed {block before} {
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  set missed 0
+  foreach name [dict keys $nets] {
+    set net [sta::find_net $name]
+    if {$net eq "NULL" || $net eq ""} {
+      incr missed
+      continue
+    }
+    est::estimate_parasitic_net $net
+  }
+  utl::info FLW 975 "Wire estimate on [expr {[dict size $nets] - $missed}] nets of changed cells; $missed not found in the timer."
+  return [dict size $nets]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set cells_before [llength [$block getInsts]]
+  set masters_before [rkb_masters $block]
+  rkb_estimate_changed $block $before
+  repair_design -slew_margin 10 -verbose
+  if {[rkb_masters $block] eq $masters_before} {
+    utl::info FLW 976 "Net repair round $round on estimated new nets changed no cell."
+    break
+  }
+  utl::info FLW 977 "Net repair round $round on estimated new nets: [expr {[llength [$block getInsts]] - $cells_before}] cells added."
+}
+sta::redirect_file_append_begin $::env(REPORTS_DIR)/5_2_route_eco.rpt
+rkb_route_slack "after the ECO's repairs (extracted, changed nets estimated)"
+sta::redirect_file_end
+
 set after [rkb_masters $block]
 set changed {}
 set changed_names [dict create]
