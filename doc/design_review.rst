@@ -229,7 +229,10 @@ the leaves, a trunk of four to eight loads a level, M7 straps). Those sections
 were then reviewed against the requirements alone, by a reviewer who had no
 part in the revision. The table gives each case that the review reported,
 with the change it led to and the run or check that covers it. Run R5 is the
-first run of the revised plan (placement P10).
+first run of the revised plan (placement P10). Run R6 ran the same checks
+again on its own layout (scripts/check_clock.tcl at SS and FF, signoff
+clocks, slack, drc and rtl, scripts/check_cells.tcl); they pass there, except
+as its record and the README list.
 
 .. list-table::
    :header-rows: 1
@@ -314,8 +317,11 @@ first run of the revised plan (placement P10).
      - Long trunk branches and 28-flop gated clusters may break the 60-ps
        clock-pin edge limit at TT.
      - Medium
-     - Gated clusters hold at most 20 flops, each copy sized for its load.
-     - signoff clocks (clock-pin slew at TT), run R5
+     - Gated clusters hold at most 20 flops, each copy sized for its load;
+       since run R6 every cluster lies within 20 um, because routed, run
+       R5's clusters of up to 32 um broke the limit on 52 pins (135.2 ps).
+     - signoff clocks (clock-pin slew at TT): fails in run R5, passes in
+       run R6 (45.4 ps)
    * - C11
      - The macro read time and any macro offset rest on typical-only models.
      - Medium

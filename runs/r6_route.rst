@@ -221,3 +221,38 @@ figure, here 2.7 ps) is undone.
   (commit f678329). On R6's finish database: the same 29 cells, setup
   -14.1 -> +3.2 ps, hold +2.7 ps, DEF 173 MB, GDS 204.9 MB (22 bytes more
   than before, the longer cell names). This is run R6's final layout.
+
+``signoff run --only slack`` on this layout (its own --out): setup +3.2 ps
+at SS (sign-off's figure equals the flow's), hold +2.0 ps; every slack item
+passes in both modes at every corner.
+
+
+8. Whole Sign-off
+=================
+
+``signoff run signoff/rkb.toml -j 8 --record`` on the final layout (after the
+swaps) was started and did not finish: the machine was shut down about 40
+minutes into it, and its folder and log were lost with the build. Its
+console had shown these checks before that: lock, size, structure, design,
+bench, equiv, coverage, crossings, placement, lvs, parasitics, slack (36
+of 36 items), corners, grid and power passed; electrical failed, under its
+pending row. The others (macros, constrained, exceptions, clocks, sdc,
+gatesim, ir, routing, mutants, drc, rtl, goals) had not reported. So run R6
+has no verdict, and its IR-drop, power and size figures were not kept; the
+release run repeats the whole sign-off on a new layout.
+
+9. Next
+=======
+
+* Electrical: the ECO step's net repair must see a wire estimate for the
+  nets that it creates. Since commit de3dba4 the step gives the nets of new
+  and resized cells a placement estimate after the setup and hold repairs
+  and repairs the nets again (10% slew margin, up to three rounds); the
+  release run is its first run. The clock-gate SE pins in the egress at FF
+  (350.3 ps) were not traced to their driver before the build was lost.
+* Setup margin: the egress line pointer's fix in the RTL (registered
+  copies per line), so that setup holds without the flavour swaps.
+* Run time: the ECO step's second detailed route redoes pin access and
+  every net (38 minutes); a route of the changed nets alone would take a
+  fraction of that.
+* Release: make signoff from a clean checkout with build/ empty.
