@@ -41,8 +41,20 @@ route: grt
 	$(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) route
 
 # The finish stage, then the flavour swaps on its database and extraction
-# (flow/final_swap.tcl), then the GDS again from the swapped database.
+# (flow/final_swap.tcl), then the GDS again from the swapped database. The
+# swaps run once for each finished database: a stamp newer than
+# 6_final.odb marks them done. Without it, every target that depends on
+# finish ran the swaps and the GDS again (run R7: seven times in make
+# signoff, each pass changing the database under the checks before it).
+RKB_SWAPPED = $(RKB_RESULTS)/6_final.swapped
+
 finish: route
 	$(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) finish
-	$(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) run RUN_SCRIPT=$(RKB_ROOT)/flow/final_swap_run.tcl
-	$(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) do-gds
+	if [ ! -e $(RKB_SWAPPED) ] || [ $(RKB_RESULTS)/6_final.odb -nt $(RKB_SWAPPED) ]; then \
+	  $(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) run RUN_LOG_NAME_STEM=6_2_swap \
+	    RUN_SCRIPT=$(RKB_ROOT)/flow/final_swap_run.tcl && \
+	  $(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) do-gds && \
+	  touch $(RKB_SWAPPED); \
+	else \
+	  echo "Flavour swaps already made on this finished database ($(RKB_SWAPPED))"; \
+	fi
