@@ -40,6 +40,16 @@ proc rkb_masters {block} {
 }
 
 define_process_corner -ext_model_index 0 X
+
+# The flow's route stage loads the design without the platform's dont-use
+# list, which the earlier stages set for themselves, so in runs R6 and R7
+# every repair here could pick any cell: R7's final netlist held 1,339
+# HB4xp67 (RVT) hold buffers, and 82 HB1xp67 delay cells and 21 RVT
+# buffers placed as long-wire and slew buffers (wire27399 and wire27446
+# among them, on setup paths of -154 and -128 ps before the flavour swaps).
+# The list is set again here, as the placement and clock-tree stages set
+# it.
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set margin $::env(RKB_ROUTE_HOLD_MARGIN)
 
