@@ -36,6 +36,10 @@ R5   b142754           final layout, GDS,     -32.5         -1.23         -38.2 
 R6   b142754           final layout, GDS,     +3.2          0.0           +2.0           0            0       17,907 (final)  r6_route.rst
                        ECO, swaps, whole
                        sign-off
+R7   b142754           final layout, GDS,     -63.2         -0.29         -1.0 (FF)      0            0       17,986 (final)  r7_release.rst
+                       ECO, swaps, whole
+                       sign-off (release
+                       run, de3dba4)
 ===  ================  =====================  ============  ============  =============  ===========  ======  ==============  =======================
 
 Run P4 is the CI flow (make ci, 6 threads) on a clean clone of commit
@@ -59,3 +63,7 @@ both modes and all corners before the swaps. The swaps ran on R6's finish
 database in a work folder of their own (r6eco), which holds the final
 layout.
 
+Run R7 is the release run (make signoff on a clean clone of commit de3dba4,
+stopped after the finish stage; its checks and the whole sign-off were run
+directly on that layout). Its setup and hold figures are sign-off's, on the
+layout after the flavour swaps.

@@ -11,7 +11,7 @@ block with 19 SRAM macros and three AES round engines (ENGINES = 3) at
 1.125 GHz, built from SystemVerilog with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Final layout, routing view, run R4 (commit ef53e29's RTL, flow of 70515b2)](runs/r4_final_routing.png)
+![Final layout, run R7 (commit de3dba4; fill and decap cells cover the core)](runs/r7_final.png)
 
 The specification is doc/plan.rst (design, floorplan, clocking, size) and
 doc/interface.rst (ports, formats, registers, resets). doc/design_review.rst
@@ -41,48 +41,71 @@ since the freeze, each with its reason:
 Closed: the specification, reference model, protocol models, RTL, bench (16
 runs, coverage 100% of lines and 99.86% of branches, mutants caught), the
 constraints of both modes, the flow through placement, and the clock-domain
-crossings. The latest layout is run R5 (RTL of commit b142754, flow of
-commit b758e70, synthesis without the canonicalize step of commit 074590b):
-the cclk pin on the north edge, the flow's own clock tree with the clock
-gates copied to the leaves, M7 straps in the grid, global routing without
-overflow, detailed routing with no router or antenna violation, and the
-GDS. On it the project's clock check passes at SS and FF (insertion
-344.6 ps, skew 58.6 ps at SS, every macro group within its tolerance), as do
-the cell check (hold buffers 3.1%, needed 0.3% at SS and 1.2% at FF), the
-scan shift simulation and every bad-input test. The whole `signoff run`
-(with --record) passes lock, size, structure, placement, design, grid,
-equiv, bench, crossings, coverage, lvs, parasitics, corners, macros, power,
-constrained, exceptions, sdc, gatesim, ir, routing, mutants and goals. It is not
-SIGNOFF OPEN: the pending list still named the items that run R5 fixed (the
-power grid's via stacks, the mesh port skew, the scan_in port buffers),
-and the trunk rule broke two width rules that it did not name (SIGNOFF
-FAIL: drc, clocks and electrical failed, rtl and slack open). The drc
-check with seeds 2 and 3 found only the same two rules. The list
-now names exactly what fails in run R5; a second whole run has not been
-made.
+crossings.
 
-Open, each with a row in signoff/pending (runs/r5_route.rst gives the
-tool's lines and the causes):
+The latest layout is run R7, the release run: `make signoff` on a clean
+clone of commit de3dba4 (RTL of b142754) with an empty build folder, on a
+new machine; record in runs/r7_release.rst. It built the layout through
+synthesis, placement, the flow's own clock tree, global routing without
+overflow, detailed routing to no violation, the ECO step (net repair,
+setup, hold in both modes, and the new net-repair rounds with a wire
+estimate on the nets of changed cells), the second detailed route to no
+violation, the finish stage, the flavour swaps and the GDS. make signoff
+was stopped after that, about four hours in, because each of its own
+checks re-ran the swap step through the finish target (fixed since, commit
+24f0361); the project's checks and the whole sign-off were then run
+directly on the database and GDS of the first pass.
 
-* slack: setup -32.5 ps at SS (93 endpoints, the key unit's word
-  recurrence); hold -10.2 ps at TT and -22.1 ps at FF in the functional
-  mode, and -38.2 ps in shift mode from scan_in[7]. The hold step on the
-  routed database repaired hold to +10 ps, but its reroute started over
-  and was stopped for time, so the layout has no routed hold repair.
-* clocks: clock-pin edges up to 135.2 ps at TT on 52 of 19,320 pins (limit
-  60 ps), on leaves whose nets route on M2 and M3.
-* electrical: 130 pins over the 320-ps edge limit at SS (382.9 ps worst)
-  on data nets.
-* drc: M6.W.3 (24) and M7.W.3 (6), from the double-width rule on the cclk
-  trunk nets.
-* rtl: 3,211 registers and 332 macro inputs not proved against the RTL, because
-  synthesis rebuilt or recoded registers under other names; equiv and
-  gatesim pass. The canonicalize step of commit 074590b fixes this on a
-  synthesized netlist (rtl 7 of 7) and is not yet in a layout.
-* Release 1.0 is not made: the design is not signed off.
+On run R7 the project's clock check passes at SS (insertion 323.8 ps, skew
+61.2 ps) and FF (219.2 / 42.1 ps), as does the cell check (hold buffers
+3.3%, needed 0.2% at SS and 1.2% at FF; SLVT 12.5%; utilization 54.8%).
+The scan shift simulation (ten chains) and the four-state reset simulation
+pass, and each bad-input case (cells, clock, scan, four-state) fails its
+check as it should.
+
+The whole sign-off on run R7 (`signoff run --record`, its own folder):
+22 checks pass, among them drc, rtl, clocks, ir (1.23% on VDD, 1.29% on
+VSS), power, gatesim, lvs, crossings and mutants; electrical is open under
+its pending row; slack fails on setup and hold. The routing and goals
+checks had not reported when this was written, about an hour into the
+run, so the run's verdict is not recorded here; with slack failing it can
+be neither SIGNOFF PASS nor SIGNOFF OPEN. runs/signoff.csv still holds run
+R5's figures.
+
+Open:
+
+* Setup: -63.2 ps at SS in sign-off (7 endpoints, TNS -0.29 ns, worst
+  from u_result_merge/out_data[26] to u_stream/entry_expect[1][26]), after
+  151 flavour swaps (-167.8 ps before them on the flow's extraction; run
+  R6 ended at +3.2 ps). The cause was found in the final netlist: the
+  flow's route stage loads the design without the platform's dont-use
+  list, so the ECO step's repairs placed HB1xp67 delay cells as long-wire
+  and slew buffers (82 of them, some on the worst paths) and 1,339 RVT
+  delay cells as hold buffers. Commit a9b0a0b sets the list in the step;
+  no layout has been built with it.
+* Hold: -1.0 ps at FF in both modes, on one endpoint
+  (u_pool/staged_block[34] to a scan input of u_xts tweak_q[75]); SS and
+  TT pass.
+* Electrical (pending row): 36 pins over the 320-ps edge limit at SS
+  (369.9 ps, behind one of those HB1xp67 wire buffers), 43 at TT and 96 at
+  FF (356.3 ps, on one buffer chain in the egress). Run R6 had 89 pins at
+  SS (489.7 ps); the ECO's new net-repair rounds took the step's own count
+  from 345 to 62.
+* Release 1.0 is not made: the design is not signed off, and make signoff
+  has not run to its end on one clean checkout.
+
+Weaknesses known and not yet removed: setup at SS rests on flavour swaps
+(run R6) and the egress line pointer's RTL fix (registered copies per line)
+is not made; the ECO step's second detailed route is a full reroute in all
+but name (pin access and all nets again, 37 minutes); placement does not
+repeat between checkouts, because the checkout path is recorded in the
+floorplan database.
 
 The table gives each target of the specification against the latest figure,
-with the run and commit that produced it.
+with the run and commit that produced it. Run R7's figures are from commit
+de3dba4 (flow and RTL) on the machine's sign-off and the project's checks;
+the README and records are of later commits, which change the flow as
+listed above without a layout built from them.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -90,26 +113,27 @@ with the run and commit that produced it.
 | Commit after the MAC beat | 150 cclk cycles | 148.6 | bench test=workload, b142754 |
 | Discarded lines on the east port | none | 0 of 80 lines of 20 discarded TLPs | bench test=workload, b142754 |
 | Key-store port waits | 0 | 0 | bench test=workload, 08d0f3a |
-| cclk setup at SS, placed | within 5% (-44 ps) before the tree | -72.5 ps (P10, open); -43.8 ps with the canonicalize step | run P10 (b142754), CI on 0444561 |
-| Setup at SS, routed, both modes | 0 ps | -32.5 ps, TNS -1.23 ns (open) | run R5, signoff slack |
-| Hold at SS / TT / FF, routed, func | 0 ps | pass / -10.2 / -22.1 ps (open) | run R5, signoff slack |
-| Hold at SS / TT / FF, routed, shift | 0 ps | -38.2 / -33.9 / -33.7 ps (open) | run R5, signoff slack |
-| cclk insertion / skew at SS | 350 ps / 80 ps | 344.6 / 58.6 ps; FF 243.8 / 55.6 ps | run R5, scripts/check_clock.tcl |
-| Mesh port skew | 44.4 ps | 15.6 ps at SS | run R5, signoff clocks |
-| Clock-pin edge at TT | 60 ps | 135.2 ps, 52 pins over (open) | run R5, signoff clocks |
-| Deliberate offsets | within 120 ps | none; every macro group within 40 ps of nominal at SS and FF | run R5, doc/skew_schedule.rst |
-| Hold buffers | 10% of std-cell area | 3.1% in all (7,419); needed 0.3% at SS, 1.2% at FF | run R5, scripts/check_cells.tcl |
-| SLVT share | 32% of cells | 10.7% | run R5, scripts/check_cells.tcl |
+| cclk setup at SS, placed | within 5% (-44 ps) before the tree | -45.6 ps (open, 1.6 ps over) | run R7 placement |
+| Setup at SS, routed, both modes | 0 ps | -63.2 ps at SS, 7 endpoints, TNS -0.29 ns (fail; -167.8 ps on the flow's extraction before the flavour swaps) | run R7 |
+| Hold at SS / TT / FF, routed, func and shift | 0 ps | -1.0 ps at FF in both modes, 1 endpoint (fail); SS and TT pass | run R7 |
+| cclk insertion / skew at SS | 350 ps / 80 ps | 323.8 / 61.2 ps; FF 219.2 / 42.1 ps | run R7, scripts/check_clock.tcl |
+| Mesh port skew | 44.4 ps | within 44.4 ps: signoff clocks passes all 22 items (the figure itself was not read before this hand-in) | run R7, signoff clocks |
+| Clock-pin edge at TT | 60 ps | within 60 ps: signoff clocks passes (figure not read before this hand-in) | run R7, signoff clocks |
+| Deliberate offsets | within 120 ps | none; every macro pin within 27.9 ps of nominal at SS, 17.0 ps at FF | run R7, scripts/check_clock.tcl |
+| Hold buffers | 10% of std-cell area | 3.3% in all (7,571); needed 0.2% at SS, 1.2% at FF | run R7, scripts/check_cells.tcl |
+| SLVT share | 32% of cells | 12.5% (15,736 of 125,824) | run R7, scripts/check_cells.tcl |
 | Outline | 1.6:1 at 52%, at most 74,010 um2 | 1.600:1, 73,164 um2 | doc/plan.rst 11.1 |
-| Utilization, final | -- | 54.2% with macros | run R5, scripts/check_cells.tcl |
-| Signal layers | M1 to M7, M8/M9 power | routed on M2 to M7, 0 router violations; drc: 30 width markers on the ruled trunk (open) | run R5, signoff drc and routing |
-| Static IR drop | 3% per rail | 1.23% (8.6 mV), over the M9 pin shapes | run R5, signoff ir |
-| Power | -- | 140.6 mW (macros 103.6 mW, estimate) | run R5, signoff power |
-| Detailed routing memory | below the machine's 47 GB | 22.0 GB peak on 8 threads | run R5 |
-| Cell count | about 50,000 (estimate) | 114,461 synthesized cells (run R4's netlist) | signoff size |
-| Coverage | 90% lines and branches | 100% / 99.86% | signoff coverage, run R5's whole run |
-| Mutants | 85% / 70% | 29 of 30, 19 of 20 | signoff mutants, run R5's whole run |
-| CI time | about 20 minutes | 21 minutes | clean clone of 0444561 |
+| Utilization, final | -- | 54.8% with macros | run R7, scripts/check_cells.tcl |
+| Signal layers | M1 to M7, M8/M9 power | routed on M2 to M7, 0 router violations; signoff drc passes (no judged marker on 154 of 770 windows) | run R7 |
+| RTL proof | every register | signoff rtl passes (7 of 7 items, scan_en at 0), but not as a full proof: 15 of 62,122 compare points (u_ghash.z bits) rest on 20,000 random cycles | run R7, signoff rtl |
+| Edge faults (electrical) | 320 ps | 36 pins over at SS (369.9 ps), 43 at TT, 96 at FF (356.3 ps) (open, pending row) | run R7, signoff electrical |
+| Static IR drop | 3% per rail | 1.23% on VDD (8.6 mV), 1.29% on VSS (9.1 mV), static, SRAM power estimated | run R7, signoff ir |
+| Power | -- | signoff power passes (5 of 5 items); the total was not read before this hand-in (run R5: 140.6 mW) | run R7, signoff power |
+| Detailed routing memory | below the machine's 47 GB | 25.4 GB peak on 8 threads (route stage 26.1 GB) | run R7 |
+| Cell count | about 50,000 (estimate) | signoff size passes (2 of 2 items); 125,824 standard cells in the final layout without physical cells (scripts/check_cells.tcl) | run R7, signoff size |
+| Coverage | 90% lines and branches | 100% / 99.86% | signoff coverage, run R7 |
+| Mutants | 85% / 70% | signoff mutants passes (2 of 2 items); survivors include u_ghash.digit_count[0] stuck at 1 and an inverted condition in u_parse (run R5: 29 of 30, 19 of 20) | signoff mutants, run R7 |
+| CI time | about 20 minutes | 21 minutes alone; 26 beside the release run | clean clones of 0444561 and de3dba4 |
 
 ## Test
 
