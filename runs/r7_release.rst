@@ -196,7 +196,7 @@ the clone (no lock folder beside it, so lock is N/A), on the layout above:
   deck), parasitics, corners, macros, gatesim, mutants, drc (the deck on
   154 of 770 windows; 95,847 markers in 19 rules that stock blocks break
   too are not judged), exceptions, clocks (22 of 22), constrained, sdc,
-  rtl and power.
+  rtl, power, ir, routing and goals.
 * rtl passes with a note that it is not a full proof: 15 of 62,122
   compare points (bits of u_ghash.z) rest on 20,000 random cycles, and it
   compares with scan_en at 0 only.
@@ -209,9 +209,11 @@ the clone (no lock folder beside it, so lock is N/A), on the layout above:
   (369.9 ps at u_pool/g_engine[2].u_engine/place14686/A, driven by the
   HB1xp67 wire buffer wire27453 that the ECO placed), 43 at TT and 96 at
   FF (356.3 ps at u_egress/place15537/A).
-* routing and goals had not reported when this record was written (04:42,
-  66 minutes into the run), so the run's verdict is not recorded; with
-  slack failing it cannot be SIGNOFF PASS or SIGNOFF OPEN.
+* routing (0 opens, shorts or rule violations, nothing above M7) and
+  goals pass; clocks: mesh port skew 11.8 ps at SS, 10.0 at TT, 8.8 at FF,
+  clock-pin edge at TT 46.3 ps; power 143.5 mW; 114,384 synthesized cells.
+* Verdict: SIGNOFF FAIL (25 passed; failed: slack; open: electrical), 69
+  minutes. runs/signoff.csv holds its figures.
 * ir: 1.23% on VDD (8.6 mV) and 1.29% on VSS (9.1 mV), static, with the
   SRAMs' power estimated from their views.
 

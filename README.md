@@ -63,14 +63,11 @@ The scan shift simulation (ten chains) and the four-state reset simulation
 pass, and each bad-input case (cells, clock, scan, four-state) fails its
 check as it should.
 
-The whole sign-off on run R7 (`signoff run --record`, its own folder):
-22 checks pass, among them drc, rtl, clocks, ir (1.23% on VDD, 1.29% on
-VSS), power, gatesim, lvs, crossings and mutants; electrical is open under
-its pending row; slack fails on setup and hold. The routing and goals
-checks had not reported when this was written, about an hour into the
-run, so the run's verdict is not recorded here; with slack failing it can
-be neither SIGNOFF PASS nor SIGNOFF OPEN. runs/signoff.csv still holds run
-R5's figures.
+The whole sign-off on run R7 (`signoff run --record`, its own folder) ends
+in **SIGNOFF FAIL**: 25 checks pass, among them drc, rtl, clocks, routing,
+ir (1.23% on VDD, 1.29% on VSS), power, gatesim, lvs, crossings, mutants
+and goals; electrical is open under its pending row; slack fails on setup
+and hold. Its figures are in runs/signoff.csv.
 
 Open:
 
@@ -117,8 +114,8 @@ listed above without a layout built from them.
 | Setup at SS, routed, both modes | 0 ps | -63.2 ps at SS, 7 endpoints, TNS -0.29 ns (fail; -167.8 ps on the flow's extraction before the flavour swaps) | run R7 |
 | Hold at SS / TT / FF, routed, func and shift | 0 ps | -1.0 ps at FF in both modes, 1 endpoint (fail); SS and TT pass | run R7 |
 | cclk insertion / skew at SS | 350 ps / 80 ps | 323.8 / 61.2 ps; FF 219.2 / 42.1 ps | run R7, scripts/check_clock.tcl |
-| Mesh port skew | 44.4 ps | within 44.4 ps: signoff clocks passes all 22 items (the figure itself was not read before this hand-in) | run R7, signoff clocks |
-| Clock-pin edge at TT | 60 ps | within 60 ps: signoff clocks passes (figure not read before this hand-in) | run R7, signoff clocks |
+| Mesh port skew | 44.4 ps | 11.8 ps at SS, 10.0 at TT, 8.8 at FF (338 port registers) | run R7, signoff clocks |
+| Clock-pin edge at TT | 60 ps | 46.3 ps | run R7, signoff clocks |
 | Deliberate offsets | within 120 ps | none; every macro pin within 27.9 ps of nominal at SS, 17.0 ps at FF | run R7, scripts/check_clock.tcl |
 | Hold buffers | 10% of std-cell area | 3.3% in all (7,571); needed 0.2% at SS, 1.2% at FF | run R7, scripts/check_cells.tcl |
 | SLVT share | 32% of cells | 12.5% (15,736 of 125,824) | run R7, scripts/check_cells.tcl |
@@ -128,11 +125,11 @@ listed above without a layout built from them.
 | RTL proof | every register | signoff rtl passes (7 of 7 items, scan_en at 0), but not as a full proof: 15 of 62,122 compare points (u_ghash.z bits) rest on 20,000 random cycles | run R7, signoff rtl |
 | Edge faults (electrical) | 320 ps | 36 pins over at SS (369.9 ps), 43 at TT, 96 at FF (356.3 ps) (open, pending row) | run R7, signoff electrical |
 | Static IR drop | 3% per rail | 1.23% on VDD (8.6 mV), 1.29% on VSS (9.1 mV), static, SRAM power estimated | run R7, signoff ir |
-| Power | -- | signoff power passes (5 of 5 items); the total was not read before this hand-in (run R5: 140.6 mW) | run R7, signoff power |
+| Power | -- | 143.5 mW (TT, SRAM power estimated) | run R7, signoff power |
 | Detailed routing memory | below the machine's 47 GB | 25.4 GB peak on 8 threads (route stage 26.1 GB) | run R7 |
-| Cell count | about 50,000 (estimate) | signoff size passes (2 of 2 items); 125,824 standard cells in the final layout without physical cells (scripts/check_cells.tcl) | run R7, signoff size |
+| Cell count | about 50,000 (estimate) | 114,384 synthesized cells (105,425 logic cells, 19,393 registers); 125,824 in the final layout without physical cells | run R7, signoff size |
 | Coverage | 90% lines and branches | 100% / 99.86% | signoff coverage, run R7 |
-| Mutants | 85% / 70% | signoff mutants passes (2 of 2 items); survivors include u_ghash.digit_count[0] stuck at 1 and an inverted condition in u_parse (run R5: 29 of 30, 19 of 20) | signoff mutants, run R7 |
+| Mutants | 85% / 70% | 29 of 30, 19 of 20 | signoff mutants, run R7 |
 | CI time | about 20 minutes | 21 minutes alone; 26 beside the release run | clean clones of 0444561 and de3dba4 |
 
 ## Test
