@@ -155,7 +155,10 @@ export RKB_GRT_REPAIR_TNS      = 10
 # violations reported rather than running on for hours.
 export DETAILED_ROUTE_END_ITERATION = 30
 export POST_DETAIL_ROUTE_TCL        = $(RKB_FLOW)/route_post.tcl
-export RKB_ROUTE_HOLD_MARGIN        = 10
+# Run R7's ECO left the worst hold at +4.4 ps on estimated parasitics with a
+# 10-ps margin, and the second routing took it to -1.7 ps (sign-off read
+# -1.0 ps at FF): the margin covers that change.
+export RKB_ROUTE_HOLD_MARGIN        = 15
 export PRE_FINAL_REPORT_TCL = $(RKB_FLOW)/final_report.tcl
 # Setup misses left on the finished layout are met by swapping combinational
 # LVT cells on the failing paths to their SLVT twin (same outline and pins),
