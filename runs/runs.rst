@@ -40,6 +40,10 @@ R7   b142754           final layout, GDS,     -63.2         -0.29         -1.0 (
                        ECO, swaps, whole
                        sign-off (release
                        run, de3dba4)
+R8   b142754           final layout, GDS,     -47.6         -0.19         -6.4 (FF)      0            0       18,371 (final)  r8_release.rst
+                       ECO, swaps, whole
+                       sign-off (release
+                       run, 1dbbd13)
 ===  ================  =====================  ============  ============  =============  ===========  ======  ==============  =======================
 
 Run P4 is the CI flow (make ci, 6 threads) on a clean clone of commit
@@ -67,3 +71,8 @@ Run R7 is the release run (make signoff on a clean clone of commit de3dba4,
 stopped after the finish stage; its checks and the whole sign-off were run
 directly on that layout). Its setup and hold figures are sign-off's, on the
 layout after the flavour swaps.
+
+Run R8 is the release run on a clean clone of commit 1dbbd13 (make signoff
+to its end). Its setup and hold figures are sign-off's, on the layout
+after the flavour swaps; its cell area is the cell check's (the flow's
+own count of standard-cell area without physical cells).

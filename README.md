@@ -11,7 +11,7 @@ block with 19 SRAM macros and three AES round engines (ENGINES = 3) at
 1.125 GHz, built from SystemVerilog with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Final layout, run R7 (commit de3dba4; fill and decap cells cover the core)](runs/r7_final.png)
+![Final layout, run R8 (commit 1dbbd13; fill and decap cells cover the core)](runs/r8_final.png)
 
 The specification is doc/plan.rst (design, floorplan, clocking, size) and
 doc/interface.rst (ports, formats, registers, resets). doc/design_review.rst
@@ -43,66 +43,74 @@ runs, coverage 100% of lines and 99.86% of branches, mutants caught), the
 constraints of both modes, the flow through placement, and the clock-domain
 crossings.
 
-The latest layout is run R7, the release run: `make signoff` on a clean
-clone of commit de3dba4 (RTL of b142754) with an empty build folder, on a
-new machine; record in runs/r7_release.rst. It built the layout through
+The latest layout is run R8, the release run: `make signoff` on a clean
+clone of commit 1dbbd13 (RTL of b142754) with an empty build folder, run to
+its end; record in runs/r8_release.rst. It built the layout through
 synthesis, placement, the flow's own clock tree, global routing without
-overflow, detailed routing to no violation, the ECO step (net repair,
-setup, hold in both modes, and the new net-repair rounds with a wire
-estimate on the nets of changed cells), the second detailed route to no
-violation, the finish stage, the flavour swaps and the GDS. make signoff
-was stopped after that, about four hours in, because each of its own
-checks re-ran the swap step through the finish target (fixed since, commit
-24f0361); the project's checks and the whole sign-off were then run
-directly on the database and GDS of the first pass.
+overflow, detailed routing to no violation, the ECO step (now with the
+platform's dont-use list and a 15-ps hold margin), the second detailed
+route to no violation, the finish stage, the flavour swaps (once) and the
+GDS in 4 h 6 min, then the project's checks and the whole sign-off.
 
-On run R7 the project's clock check passes at SS (insertion 323.8 ps, skew
-61.2 ps) and FF (219.2 / 42.1 ps), as does the cell check (hold buffers
-3.3%, needed 0.2% at SS and 1.2% at FF; SLVT 12.5%; utilization 54.8%).
-The scan shift simulation (ten chains) and the four-state reset simulation
-pass, and each bad-input case (cells, clock, scan, four-state) fails its
-check as it should.
+On run R8 the project's clock check **fails** at SS on skew (85.7 ps
+against 80 ps; insertion 347.6 ps, within 350) and passes at FF (240.5 /
+64.0 ps). The cell check passes (hold buffers 5.7%, needed 0.5% at SS and
+1.7% at FF; SLVT 12.0%; utilization 55.3%), as do the scan shift
+simulation (ten chains) and the four-state reset simulation; each
+bad-input case (cells, clock, scan, four-state) fails its check as it
+should.
 
-The whole sign-off on run R7 (`signoff run --record`, its own folder) ends
-in **SIGNOFF FAIL**: 25 checks pass, among them drc, rtl, clocks, routing,
-ir (1.23% on VDD, 1.29% on VSS), power, gatesim, lvs, crossings, mutants
-and goals; electrical is open under its pending row; slack fails on setup
-and hold. Its figures are in runs/signoff.csv.
+The whole sign-off on run R8 ends in **SIGNOFF FAIL**: slack and rtl fail,
+electrical is open under its pending row, and the other checks that
+reported pass (24), among them drc, routing, clocks (mesh port skew 14.6
+ps at SS, clock-pin edge 48.0 ps at TT), lvs, gatesim, crossings,
+mutants, power (143.6 mW) and ir (1.23% on VDD, 1.97% on VSS). The
+recorded run (`signoff run --record`, beside make signoff's own) gives
+the figures in runs/signoff.csv.
 
 Open:
 
-* Setup: -63.2 ps at SS in sign-off (7 endpoints, TNS -0.29 ns, worst
-  from u_result_merge/out_data[26] to u_stream/entry_expect[1][26]), after
-  151 flavour swaps (-167.8 ps before them on the flow's extraction; run
-  R6 ended at +3.2 ps). The cause was found in the final netlist: the
-  flow's route stage loads the design without the platform's dont-use
-  list, so the ECO step's repairs placed HB1xp67 delay cells as long-wire
-  and slew buffers (82 of them, some on the worst paths) and 1,339 RVT
-  delay cells as hold buffers. Commit a9b0a0b sets the list in the step;
-  no layout has been built with it.
-* Hold: -1.0 ps at FF in both modes, on one endpoint
-  (u_pool/staged_block[34] to a scan input of u_xts tweak_q[75]); SS and
-  TT pass.
-* Electrical (pending row): 36 pins over the 320-ps edge limit at SS
-  (369.9 ps, behind one of those HB1xp67 wire buffers), 43 at TT and 96 at
-  FF (356.3 ps, on one buffer chain in the egress). Run R6 had 89 pins at
-  SS (489.7 ps); the ECO's new net-repair rounds took the step's own count
-  from 345 to 62.
-* Release 1.0 is not made: the design is not signed off, and make signoff
-  has not run to its end on one clean checkout.
+* Setup: -47.6 ps at SS in sign-off (7 endpoints, TNS -0.19 ns), after 71
+  flavour swaps (-71.9 ps on the flow's extraction before them). The
+  worst paths end at the enables of the clock-gate copies of one pool
+  engine's next-block gate (u_pool/g_engine[1].u_engine/g_next[0]), whose
+  shared enable net also carries the worst edge faults. The ECO step read
+  -26.5 ps on its estimate; the second detailed route took about 45 ps
+  more (run R7: -63.2 ps in sign-off).
+* Hold: -6.4 ps at FF in both modes on one endpoint (u_xts/data_ptr[1] to
+  a scan input of u_ctr/hw_data[167]); SS and TT pass. The ECO's 15-ps
+  margin added 8,092 hold buffers (R7: 1,332).
+* Clock skew at SS: 85.7 ps against the 80-ps limit. The late end lies
+  under one level-3 trunk buffer (cclk_trunk_1_5_4, a BUFx6f driving
+  22.8 fF after routing, 58 ps of delay where its sisters take 24 to 45);
+  run R7's tree, built by the same script, passed at 61.2 ps.
+* Electrical (pending row): 81 pins over the 320-ps edge limit at SS
+  (360.8 ps), 56 at TT and 90 at FF (363.9 ps), worst at the enables of
+  that clock-gate group, whose driver the ECO's net repair could not
+  buffer. Run R7 had 36 pins at SS (369.9 ps).
+* RTL proof: signoff rtl fails on run R8 (1,159 of 19,592 registers not
+  matched or proved; one, u_link_lclk.u_sync.meta, reported as differing,
+  where synthesis merged two link request registers of equal logic). Run
+  R7's rtl passed on a netlist synthesized from the same RTL and scripts
+  (114,384 cells in both). Whether the check or the final netlist is at
+  fault is not settled; the bench and gatesim pass on run R8.
+* Release 1.0 is not made: the design is not signed off.
 
 Weaknesses known and not yet removed: setup at SS rests on flavour swaps
-(run R6) and the egress line pointer's RTL fix (registered copies per line)
-is not made; the ECO step's second detailed route is a full reroute in all
-but name (pin access and all nets again, 37 minutes); placement does not
-repeat between checkouts, because the checkout path is recorded in the
-floorplan database.
+and the egress line pointer's RTL fix (registered copies per line) is not
+made; the ECO step's second detailed route is a full reroute in all but
+name (pin access and all nets again, 59 minutes in run R8) and costs
+30 to 45 ps of setup against the step's estimate; a clock gate's copies
+share one enable net that no step buffers by placement; each own-check
+target of make signoff streams the GDS again through the flow's finish
+target (same content, about 30 s each); placement does not repeat between
+checkouts, because the checkout path is recorded in the floorplan
+database; run R8 did not repeat run R7 either (placement cclk WNS -46.5
+against -45.6 ps), although both ran at the same path.
 
 The table gives each target of the specification against the latest figure,
-with the run and commit that produced it. Run R7's figures are from commit
-de3dba4 (flow and RTL) on the machine's sign-off and the project's checks;
-the README and records are of later commits, which change the flow as
-listed above without a layout built from them.
+with the run and commit that produced it. Run R8's figures are from commit
+1dbbd13 (flow and RTL) on the machine's sign-off and the project's checks.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -110,27 +118,27 @@ listed above without a layout built from them.
 | Commit after the MAC beat | 150 cclk cycles | 148.6 | bench test=workload, b142754 |
 | Discarded lines on the east port | none | 0 of 80 lines of 20 discarded TLPs | bench test=workload, b142754 |
 | Key-store port waits | 0 | 0 | bench test=workload, 08d0f3a |
-| cclk setup at SS, placed | within 5% (-44 ps) before the tree | -45.6 ps (open, 1.6 ps over) | run R7 placement |
-| Setup at SS, routed, both modes | 0 ps | -63.2 ps at SS, 7 endpoints, TNS -0.29 ns (fail; -167.8 ps on the flow's extraction before the flavour swaps) | run R7 |
-| Hold at SS / TT / FF, routed, func and shift | 0 ps | -1.0 ps at FF in both modes, 1 endpoint (fail); SS and TT pass | run R7 |
-| cclk insertion / skew at SS | 350 ps / 80 ps | 323.8 / 61.2 ps; FF 219.2 / 42.1 ps | run R7, scripts/check_clock.tcl |
-| Mesh port skew | 44.4 ps | 11.8 ps at SS, 10.0 at TT, 8.8 at FF (338 port registers) | run R7, signoff clocks |
-| Clock-pin edge at TT | 60 ps | 46.3 ps | run R7, signoff clocks |
-| Deliberate offsets | within 120 ps | none; every macro pin within 27.9 ps of nominal at SS, 17.0 ps at FF | run R7, scripts/check_clock.tcl |
-| Hold buffers | 10% of std-cell area | 3.3% in all (7,571); needed 0.2% at SS, 1.2% at FF | run R7, scripts/check_cells.tcl |
-| SLVT share | 32% of cells | 12.5% (15,736 of 125,824) | run R7, scripts/check_cells.tcl |
+| cclk setup at SS, placed | within 5% (-44 ps) before the tree | -46.5 ps (open, 2.5 ps over) | run R8 placement |
+| Setup at SS, routed, both modes | 0 ps | -47.6 ps at SS, 7 endpoints, TNS -0.19 ns (fail; -71.9 ps on the flow's extraction before the flavour swaps) | run R8 |
+| Hold at SS / TT / FF, routed, func and shift | 0 ps | -6.4 ps at FF in both modes, 1 endpoint (fail); SS and TT pass | run R8 |
+| cclk insertion / skew at SS | 350 ps / 80 ps | 347.6 / 85.7 ps (skew fails); FF 240.5 / 64.0 ps | run R8, scripts/check_clock.tcl |
+| Mesh port skew | 44.4 ps | 14.6 ps at SS, 12.0 at TT, 10.5 at FF (338 port registers) | run R8, signoff clocks |
+| Clock-pin edge at TT | 60 ps | 48.0 ps | run R8, signoff clocks |
+| Deliberate offsets | within 120 ps | none; every macro pin within the schedule's 40-ps band at SS and FF | run R8, scripts/check_clock.tcl |
+| Hold buffers | 10% of std-cell area | 5.7% in all (14,471); needed 0.5% at SS, 1.7% at FF | run R8, scripts/check_cells.tcl |
+| SLVT share | 32% of cells | 12.0% (15,913 of 132,354) | run R8, scripts/check_cells.tcl |
 | Outline | 1.6:1 at 52%, at most 74,010 um2 | 1.600:1, 73,164 um2 | doc/plan.rst 11.1 |
-| Utilization, final | -- | 54.8% with macros | run R7, scripts/check_cells.tcl |
-| Signal layers | M1 to M7, M8/M9 power | routed on M2 to M7, 0 router violations; signoff drc passes (no judged marker on 154 of 770 windows) | run R7 |
-| RTL proof | every register | signoff rtl passes (7 of 7 items, scan_en at 0), but not as a full proof: 15 of 62,122 compare points (u_ghash.z bits) rest on 20,000 random cycles | run R7, signoff rtl |
-| Edge faults (electrical) | 320 ps | 36 pins over at SS (369.9 ps), 43 at TT, 96 at FF (356.3 ps) (open, pending row) | run R7, signoff electrical |
-| Static IR drop | 3% per rail | 1.23% on VDD (8.6 mV), 1.29% on VSS (9.1 mV), static, SRAM power estimated | run R7, signoff ir |
-| Power | -- | 143.5 mW (TT, SRAM power estimated) | run R7, signoff power |
-| Detailed routing memory | below the machine's 47 GB | 25.4 GB peak on 8 threads (route stage 26.1 GB) | run R7 |
-| Cell count | about 50,000 (estimate) | 114,384 synthesized cells (105,425 logic cells, 19,393 registers); 125,824 in the final layout without physical cells | run R7, signoff size |
-| Coverage | 90% lines and branches | 100% / 99.86% | signoff coverage, run R7 |
-| Mutants | 85% / 70% | 29 of 30, 19 of 20 | signoff mutants, run R7 |
-| CI time | about 20 minutes | 21 minutes alone; 26 beside the release run | clean clones of 0444561 and de3dba4 |
+| Utilization, final | -- | 55.3% with macros | run R8, scripts/check_cells.tcl |
+| Signal layers | M1 to M7, M8/M9 power | routed on M2 to M7, 0 router violations; signoff routing and drc pass (no judged marker on 154 of 770 windows) | run R8 |
+| RTL proof | every register | signoff rtl fails: 1,159 of 19,592 registers not matched or proved (one reported as differing, a synchronizer fed by a merged register); run R7's passed with 15 points on random cycles | run R8, signoff rtl |
+| Edge faults (electrical) | 320 ps | 81 pins over at SS (360.8 ps), 56 at TT, 90 at FF (363.9 ps) (open, pending row; run R7: 36 at SS) | run R8, signoff electrical |
+| Static IR drop | 3% per rail | 1.23% on VDD (8.6 mV), 1.97% on VSS (13.8 mV), static, SRAM power estimated | run R8, signoff ir |
+| Power | -- | 143.6 mW (TT, SRAM power estimated) | run R8, signoff power |
+| Detailed routing memory | below the machine's 47 GB | 26.0 GB peak on 8 threads (route stage 26.6 GB) | run R8 |
+| Cell count | about 50,000 (estimate) | 114,384 synthesized cells (about 105,420 logic cells); 132,354 in the final layout without physical cells | run R8, signoff size and scripts/check_cells.tcl |
+| Coverage | 90% lines and branches | 100% / 99.86% | signoff coverage, run R8 |
+| Mutants | 85% / 70% | 29 of 30, 19 of 20 | signoff mutants, run R8 |
+| CI time | about 20 minutes | 21 minutes alone; 28 beside the release run | clean clones of 0444561 and 1dbbd13 |
 
 ## Test
 
