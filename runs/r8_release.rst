@@ -225,9 +225,15 @@ where both had reported (electrical, slack).
   the two registers have the same logic and synthesis merged them (the
   synthesized netlist already has only ch_req), which the check is meant
   to prove. Run R7's rtl passed on the same synthesized netlist with 15
-  points on random cycles. Whether the check or the netlist is at fault
-  is not settled: no bench run shows a difference, and the points were
-  not read further in this session.
+  points on random cycles. ``signoff run --only rtl -j 4 --out
+  build/signoff/rtl_only`` on the same final netlist, started after the
+  recorded run's report, passed: 7 of 7 items in 740 s, with 20 of 62,122
+  compare points on random cycles (bits of u_ghash.z). The failing run
+  took 2,850 s and reported 6 items, while a second whole sign-off and
+  the project's checks ran beside it on 15 cores. So the failure is not
+  the netlist's, as far as the passing run shows; why the check gave a
+  different result under load is not known, and it is listed, not
+  waived.
 * routing (0 opens, shorts or rule violations, nothing above M7) and
   goals pass; clocks: mesh port skew 14.6 ps at SS, 12.0 at TT, 10.5 at
   FF, clock-pin edge at TT 48.0 ps; power 143.6 mW; ir 1.23% on VDD (8.6
@@ -252,8 +258,10 @@ Hold at FF                     -6.4 ps (1 ep.)    -1.0 ps (1 ep.)
 Edge faults SS / TT / FF       81 / 56 / 90       36 / 43 / 96
 cclk skew at SS (own check)    85.7 ps (fails)    61.2 ps
 Hold buffers (own check)       14,471, 5.7%       7,571, 3.3%
-rtl                            fails              passes (15 points
-                                                  on random cycles)
+rtl                            fails in the       passes (15 points
+                               recorded run;      on random cycles)
+                               passes alone (20
+                               points)
 =============================  =================  =================
 
 The dont-use list in the ECO step did what it was meant to: no HB delay
@@ -274,5 +282,6 @@ buffers, and with them a longer second route.
 * The ECO's second route as a true incremental route of the changed nets,
   since the full reroute costs 30 to 45 ps of setup against the estimate;
   the hold margin back to 10 ps.
-* The rtl failure read point by point (points.txt) against the
-  synthesized and the final netlist.
+* The rtl check run alone as part of each whole sign-off, or the whole
+  sign-off run without a second one beside it, until the failure under
+  load is understood.

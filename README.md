@@ -60,7 +60,8 @@ simulation (ten chains) and the four-state reset simulation; each
 bad-input case (cells, clock, scan, four-state) fails its check as it
 should.
 
-The whole sign-off on run R8 ends in **SIGNOFF FAIL**: slack and rtl fail,
+The whole sign-off on run R8 ends in **SIGNOFF FAIL**: slack and rtl fail
+(rtl passes when run alone on the same netlist),
 electrical is open under its pending row, and the other checks that
 reported pass (24), among them drc, routing, clocks (mesh port skew 14.6
 ps at SS, clock-pin edge 48.0 ps at TT), lvs, gatesim, crossings,
@@ -88,12 +89,13 @@ Open:
   (360.8 ps), 56 at TT and 90 at FF (363.9 ps), worst at the enables of
   that clock-gate group, whose driver the ECO's net repair could not
   buffer. Run R7 had 36 pins at SS (369.9 ps).
-* RTL proof: signoff rtl fails on run R8 (1,159 of 19,592 registers not
-  matched or proved; one, u_link_lclk.u_sync.meta, reported as differing,
-  where synthesis merged two link request registers of equal logic). Run
-  R7's rtl passed on a netlist synthesized from the same RTL and scripts
-  (114,384 cells in both). Whether the check or the final netlist is at
-  fault is not settled; the bench and gatesim pass on run R8.
+* RTL proof: signoff rtl failed in the recorded whole run on R8 (1,159 of
+  19,592 registers not matched or proved; one, u_link_lclk.u_sync.meta,
+  reported as differing, where synthesis merged two link request
+  registers of equal logic), which ran beside a second whole sign-off.
+  Run alone on the same final netlist (`--only rtl`), it passed: 7 of 7
+  items, 20 of 62,122 compare points on random cycles. The cause of the
+  difference is not known.
 * Release 1.0 is not made: the design is not signed off.
 
 Weaknesses known and not yet removed: setup at SS rests on flavour swaps
@@ -130,7 +132,7 @@ with the run and commit that produced it. Run R8's figures are from commit
 | Outline | 1.6:1 at 52%, at most 74,010 um2 | 1.600:1, 73,164 um2 | doc/plan.rst 11.1 |
 | Utilization, final | -- | 55.3% with macros | run R8, scripts/check_cells.tcl |
 | Signal layers | M1 to M7, M8/M9 power | routed on M2 to M7, 0 router violations; signoff routing and drc pass (no judged marker on 154 of 770 windows) | run R8 |
-| RTL proof | every register | signoff rtl fails: 1,159 of 19,592 registers not matched or proved (one reported as differing, a synchronizer fed by a merged register); run R7's passed with 15 points on random cycles | run R8, signoff rtl |
+| RTL proof | every register | fails in the recorded whole run (1,159 of 19,592 registers not matched or proved, run beside a second whole sign-off); passes run alone on the same netlist (7 of 7 items), not as a full proof: 20 of 62,122 compare points (u_ghash.z bits) rest on 20,000 random cycles | run R8, signoff rtl |
 | Edge faults (electrical) | 320 ps | 81 pins over at SS (360.8 ps), 56 at TT, 90 at FF (363.9 ps) (open, pending row; run R7: 36 at SS) | run R8, signoff electrical |
 | Static IR drop | 3% per rail | 1.23% on VDD (8.6 mV), 1.97% on VSS (13.8 mV), static, SRAM power estimated | run R8, signoff ir |
 | Power | -- | 143.6 mW (TT, SRAM power estimated) | run R8, signoff power |
