@@ -191,8 +191,8 @@ make signoff ran ``signoff run signoff/rkb.toml -j 6 --out
 build/signoff/whole`` after the project's checks. Beside it, from the
 moment the swapped database existed, ``signoff run signoff/rkb.toml -j 8
 --record --out build/signoff/record`` ran in the same clone, to write
-runs/signoff.csv. Both read the same layout; their figures below agree
-where both had reported (electrical, slack).
+runs/signoff.csv. Both read the same layout; their results agree for
+every check that both reported.
 
 * Pass: size, structure, design, bench, placement, equiv, grid, coverage,
   crossings, lvs (metal traced to the cells' pins; the kit has no LVS
@@ -228,12 +228,12 @@ where both had reported (electrical, slack).
   points on random cycles. ``signoff run --only rtl -j 4 --out
   build/signoff/rtl_only`` on the same final netlist, started after the
   recorded run's report, passed: 7 of 7 items in 740 s, with 20 of 62,122
-  compare points on random cycles (bits of u_ghash.z). The failing run
-  took 2,850 s and reported 6 items, while a second whole sign-off and
-  the project's checks ran beside it on 15 cores. So the failure is not
-  the netlist's, as far as the passing run shows; why the check gave a
-  different result under load is not known, and it is listed, not
-  waived.
+  compare points on random cycles (bits of u_ghash.z), although make
+  signoff's whole run was still running beside it. make signoff's own
+  whole run then failed rtl in the same way as the recorded one (1,159
+  registers, 5 of 6 items, 3,477 s). So on one final netlist the check
+  fails twice inside a whole run and passes run alone; why is not known,
+  and it is listed as a failure, not waived.
 * routing (0 opens, shorts or rule violations, nothing above M7) and
   goals pass; clocks: mesh port skew 14.6 ps at SS, 12.0 at TT, 10.5 at
   FF, clock-pin edge at TT 48.0 ps; power 143.6 mW; ir 1.23% on VDD (8.6
@@ -242,10 +242,11 @@ where both had reported (electrical, slack).
 * Verdict of the recorded run: SIGNOFF FAIL (24 passed; failed: rtl,
   slack; open: electrical), 64 minutes. runs/signoff.csv holds its
   figures.
-* make signoff's own run (-j 6, build/signoff/whole): at the time of this
-  record it had reported 14 checks, with the same results and figures as
-  the recorded run (electrical open, slack failing at -47.6 / -6.4 ps),
-  and was still running.
+* make signoff's own run (-j 6, build/signoff/whole): when this record
+  was written it had reported every check but routing and goals, with the
+  same results as the recorded run (electrical open, slack failing at
+  -47.6 / -6.4 ps, rtl failing as above, the rest passing), and was still
+  running; make signoff's exit status is therefore not recorded here.
 
 9. Against Run R7
 =================

@@ -92,10 +92,10 @@ Open:
 * RTL proof: signoff rtl failed in the recorded whole run on R8 (1,159 of
   19,592 registers not matched or proved; one, u_link_lclk.u_sync.meta,
   reported as differing, where synthesis merged two link request
-  registers of equal logic), which ran beside a second whole sign-off.
-  Run alone on the same final netlist (`--only rtl`), it passed: 7 of 7
-  items, 20 of 62,122 compare points on random cycles. The cause of the
-  difference is not known.
+  registers of equal logic), and again in make signoff's own whole run,
+  in the same way. Run alone on the same final netlist (`--only rtl`), it
+  passed: 7 of 7 items, 20 of 62,122 compare points on random cycles. Why
+  the check differs between the two ways of running it is not known.
 * Release 1.0 is not made: the design is not signed off.
 
 Weaknesses known and not yet removed: setup at SS rests on flavour swaps
@@ -132,7 +132,7 @@ with the run and commit that produced it. Run R8's figures are from commit
 | Outline | 1.6:1 at 52%, at most 74,010 um2 | 1.600:1, 73,164 um2 | doc/plan.rst 11.1 |
 | Utilization, final | -- | 55.3% with macros | run R8, scripts/check_cells.tcl |
 | Signal layers | M1 to M7, M8/M9 power | routed on M2 to M7, 0 router violations; signoff routing and drc pass (no judged marker on 154 of 770 windows) | run R8 |
-| RTL proof | every register | fails in the recorded whole run (1,159 of 19,592 registers not matched or proved, run beside a second whole sign-off); passes run alone on the same netlist (7 of 7 items), not as a full proof: 20 of 62,122 compare points (u_ghash.z bits) rest on 20,000 random cycles | run R8, signoff rtl |
+| RTL proof | every register | fails in both whole runs (1,159 of 19,592 registers not matched or proved); passes run alone on the same netlist (7 of 7 items), not as a full proof: 20 of 62,122 compare points (u_ghash.z bits) rest on 20,000 random cycles | run R8, signoff rtl |
 | Edge faults (electrical) | 320 ps | 81 pins over at SS (360.8 ps), 56 at TT, 90 at FF (363.9 ps) (open, pending row; run R7: 36 at SS) | run R8, signoff electrical |
 | Static IR drop | 3% per rail | 1.23% on VDD (8.6 mV), 1.97% on VSS (13.8 mV), static, SRAM power estimated | run R8, signoff ir |
 | Power | -- | 143.6 mW (TT, SRAM power estimated) | run R8, signoff power |
