@@ -242,11 +242,11 @@ every check that both reported.
 * Verdict of the recorded run: SIGNOFF FAIL (24 passed; failed: rtl,
   slack; open: electrical), 64 minutes. runs/signoff.csv holds its
   figures.
-* make signoff's own run (-j 6, build/signoff/whole): when this record
-  was written it had reported every check but routing and goals, with the
-  same results as the recorded run (electrical open, slack failing at
-  -47.6 / -6.4 ps, rtl failing as above, the rest passing), and was still
-  running; make signoff's exit status is therefore not recorded here.
+* make signoff's own run (-j 6, build/signoff/whole) ended at 11:02 in
+  SIGNOFF FAIL (25 passed; failed: rtl, slack; open: electrical), with
+  the same results as the recorded run, and make signoff exited with
+  status 2: the clock check at SS and this verdict both fail. The whole
+  of make signoff took 5 h 46 min (05:16 to 11:02).
 
 9. Against Run R7
 =================

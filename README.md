@@ -60,7 +60,9 @@ simulation (ten chains) and the four-state reset simulation; each
 bad-input case (cells, clock, scan, four-state) fails its check as it
 should.
 
-The whole sign-off on run R8 ends in **SIGNOFF FAIL**: slack and rtl fail
+The whole sign-off on run R8 (make signoff's own run, and a recorded run
+beside it) ends in **SIGNOFF FAIL**, and make signoff exits with status 2
+after 5 h 46 min: slack and rtl fail
 (rtl passes when run alone on the same netlist),
 electrical is open under its pending row, and the other checks that
 reported pass (24), among them drc, routing, clocks (mesh port skew 14.6
