@@ -65,7 +65,8 @@ beside it) ends in **SIGNOFF FAIL**, and make signoff exits with status 2
 after 5 h 46 min: slack and rtl fail
 (rtl passes when run alone on the same netlist),
 electrical is open under its pending row, and the other checks that
-reported pass (24), among them drc, routing, clocks (mesh port skew 14.6
+reported pass (24 in the recorded run, 25 in make signoff's), among them
+drc, routing, clocks (mesh port skew 14.6
 ps at SS, clock-pin edge 48.0 ps at TT), lvs, gatesim, crossings,
 mutants, power (143.6 mW) and ir (1.23% on VDD, 1.97% on VSS). The
 recorded run (`signoff run --record`, beside make signoff's own) gives
