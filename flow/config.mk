@@ -157,11 +157,22 @@ export DETAILED_ROUTE_END_ITERATION = 30
 export POST_DETAIL_ROUTE_TCL        = $(RKB_FLOW)/route_post.tcl
 # Run R7's ECO left the worst hold at +4.4 ps on estimated parasitics with a
 # 10-ps margin, and the second routing took it to -1.7 ps (sign-off read
-# -1.0 ps at FF): the margin covers that change.
-export RKB_ROUTE_HOLD_MARGIN        = 15
+# -1.0 ps at FF). Run R8 tried 15 ps: 8,092 hold buffers in place of 1,332,
+# 16,311 nets routed again, and hold at -9.7 ps after the step all the same.
+# The last hold repair is now the final ECO's, on the final extraction
+# (flow/final_eco.tcl), so this step goes back to 10 ps.
+export RKB_ROUTE_HOLD_MARGIN        = 10
 export PRE_FINAL_REPORT_TCL = $(RKB_FLOW)/final_report.tcl
 # Setup misses left on the finished layout are met by swapping combinational
 # LVT cells on the failing paths to their SLVT twin (same outline and pins),
 # in a step of its own after the finish stage (flow/flow.mk).
 export RKB_SWAP_MAX          = 200
 export RKB_SWAP_HOLD_FLOOR   = 5
+
+# The last ECO after the swaps (flow/final_eco.tcl): hold margin in ps on the
+# final extraction. Sign-off read hold 0.2 ps worse than the flow's own view
+# of the same extraction on run R8 (-6.4 against -6.2 ps).
+export RKB_FINAL_HOLD_MARGIN = 5
+# Setup margin in ps for the same step: the changed nets are repaired on a
+# placement estimate and routed after it.
+export RKB_FINAL_SETUP_MARGIN = 5

@@ -41,18 +41,27 @@ route: grt
 	$(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) route
 
 # The finish stage, then the flavour swaps on its database and extraction
-# (flow/final_swap.tcl), then the GDS again from the swapped database. The
-# swaps run once for each finished database: a stamp newer than
+# (flow/final_swap.tcl), the last ECO with a route of the changed nets
+# (flow/final_eco.tcl), then the GDS again from that database. The swaps
+# and the ECO run once for each finished database: a stamp newer than
 # 6_final.odb marks them done. Without it, every target that depends on
 # finish ran the swaps and the GDS again (run R7: seven times in make
 # signoff, each pass changing the database under the checks before it).
 RKB_SWAPPED = $(RKB_RESULTS)/6_final.swapped
+# Rounds of the final ECO at most, each on the last one's routed database
+RKB_FINAL_ECO_ROUNDS ?= 3
 
 finish: route
 	$(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) finish
 	if [ ! -e $(RKB_SWAPPED) ] || [ $(RKB_RESULTS)/6_final.odb -nt $(RKB_SWAPPED) ]; then \
 	  $(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) run RUN_LOG_NAME_STEM=6_2_swap \
 	    RUN_SCRIPT=$(RKB_ROOT)/flow/final_swap_run.tcl && \
+	  for round in $$(seq 1 $(RKB_FINAL_ECO_ROUNDS)); do \
+	    $(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) run RUN_LOG_NAME_STEM=6_3_final_eco_$$round \
+	      RUN_SCRIPT=$(RKB_ROOT)/flow/final_eco_run.tcl || exit 1; \
+	    cat $(RKB_RESULTS)/6_3_final_eco.status; \
+	    if grep -q '^met' $(RKB_RESULTS)/6_3_final_eco.status; then break; fi; \
+	  done && \
 	  $(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) do-gds && \
 	  touch $(RKB_SWAPPED); \
 	else \

@@ -25,6 +25,13 @@ proc rkb_extract {name} {
   set spef $::env(RESULTS_DIR)/$name.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+  # The placement estimate is set before the extraction is read: with an
+  # extraction alone the resizer has no model to buffer a net from, and in
+  # run R8 it left 30 nets unrepaired (RSZ-0075, makeBufferedNet failed),
+  # among them the enable of the clock-gate copies on the worst setup path.
+  # Unchanged nets keep the extraction; changed ones get the estimate.
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
   # The rules hold one RC corner, so one annotation serves both corners; a
   # copy for each corner took several more GB beside the router's own.
   read_spef $spef
