@@ -388,4 +388,8 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_3_final_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 filler_placement $::env(FILL_CELLS)
+# New cells and fillers join the supply nets by the grid's rules: in the
+# step's first trial, without this, sign-off's grid check found 378,580
+# supply pins on no net.
+global_connect
 check_placement
