@@ -80,8 +80,22 @@ sta::redirect_file_end
 set before [rkb_masters $block]
 global_route -start_incremental
 
-# Nets: slew, capacitance and wire length on extracted parasitics.
+# Clock buffers above the latest cclk sinks, sized for their routed load
+# (flow/eco_procs.tcl). In run R8 two of them (cclk_trunk_1_5_4, a BUFx6f on
+# 23.6 fF, and its parent) held the late end of the tree 6 ps over the skew
+# limit; resized in the final ECO, their trunk nets' new route moved setup
+# by 13 ps, so they are sized here, ahead of this step's own route.
+source $::env(RKB_FLOW)/eco_procs.tcl
+if {[rkb_resize_late_clock_buffers 10.0] > 0} {
+  # A resized clock driver leaves the estimator's state behind (EST-0104).
+  estimate_parasitics -placement
+  read_spef $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
+}
+
+# Nets: slew, capacitance and wire length on extracted parasitics, then a
+# buffer for the far loads of each net that stays over the slew limit.
 repair_design -verbose
+rkb_split_slew_nets 3
 
 # Setup on every failing endpoint, in a bounded number of passes, without
 # pin swaps or buffer removal. On run R5's routed database, repair of the
@@ -160,6 +174,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   utl::info FLW 977 "Net repair round $round on estimated new nets: [expr {[llength [$block getInsts]] - $cells_before}] cells added."
 }
+rkb_split_slew_nets 2
 sta::redirect_file_append_begin $::env(REPORTS_DIR)/5_2_route_eco.rpt
 rkb_route_slack "after the ECO's repairs (extracted, changed nets estimated)"
 sta::redirect_file_end
