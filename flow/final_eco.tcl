@@ -66,6 +66,14 @@ sta::redirect_file_end
 set before [rkb_masters $block]
 set cells_at_start [llength [$block getInsts]]
 
+# The incremental global route starts before any change, so that it sees
+# every net that the repairs create or change and gives each a guide. In
+# the step's first trial it started after the repairs: 14 new nets whose
+# cells legalisation did not move got no guide, the detailed route left
+# them without wires and reported no violation, and sign-off's lvs found
+# them open.
+global_route -start_incremental
+
 source $::env(RKB_FLOW)/eco_procs.tcl
 
 # A resized clock driver leaves the estimator's state behind (EST-0104 in
@@ -132,11 +140,25 @@ utl::info FLW 992 "The final ECO added or resized [llength $changed] cells and r
 if {$removed > 0} {
   utl::error FLW 993 "The final ECO removed cells; their nets' wires would be left behind."
 }
-if {[llength $changed] == 0 || [info exists ::env(RKB_ECO_DRY)]} {
+# Signal nets with pins but no wires, left so by an earlier step, are
+# routed too.
+proc rkb_unwired_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+set unwired [rkb_unwired_nets $block]
+utl::info FLW 988 "[llength $unwired] signal nets without wires before the route."
+if {([llength $changed] == 0 && [llength $unwired] == 0) || [info exists ::env(RKB_ECO_DRY)]} {
+  global_route -end_incremental
   return
 }
 
-global_route -start_incremental
 remove_fillers
 set held {}
 foreach inst [$block getInsts] {
@@ -165,11 +187,28 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# An unwired net that no change touched is marked for the incremental
+# global route by taking one pin off and putting it back.
+foreach net $unwired {
+  if {![dict exists $touched [$net getName]]} {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    dict set touched [$net getName] $net
+  }
+}
 utl::info FLW 994 "[dict size $touched] nets routed again."
 global_route -end_incremental
 
 detailed_route -output_drc $::env(REPORTS_DIR)/6_3_final_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# No signal net may be left without wires: the router reports no violation
+# for a net that it did not route.
+set unwired [rkb_unwired_nets $block]
+if {[llength $unwired] > 0} {
+  utl::error FLW 987 "[llength $unwired] signal nets without wires after the route, [[lindex $unwired 0] getName] first."
+}
 
 filler_placement $::env(FILL_CELLS)
 # New cells and fillers join the supply nets by the grid's rules: in the
