@@ -50,7 +50,7 @@ check-floorplan: place
 # (they took 30 minutes one after the other in run R8, the sign-off 66), on
 # the layout that the finish target built once; its output goes to
 # build/signoff/whole.log and is printed when both are done.
-RKB_SIGNOFF_JOBS ?= 8
+RKB_SIGNOFF_JOBS ?= 10
 
 #
 # The rtl check gave different verdicts on one final netlist: it failed in

@@ -221,3 +221,31 @@ proc rkb_split_slew_nets {rounds} {
   }
   utl::info FLW 998 "Slew after $rounds rounds: [llength [rkb_slew_pins]] pins over the limit."
 }
+
+# ----------------------------------------------------------------------------
+# Wires
+# ----------------------------------------------------------------------------
+
+# Signal nets with pins but no wires
+proc rkb_unwired_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Stops the step if any signal net is left without wires: the detailed
+# router reports no violation for a net that it did not route (the final
+# ECO's first trial, run R9: 14 open nets that only sign-off's lvs found).
+# tests/cases/unwired_bad.tcl shows it failing.
+proc rkb_require_wired {block} {
+  set unwired [rkb_unwired_nets $block]
+  if {[llength $unwired] > 0} {
+    utl::error FLW 987 "[llength $unwired] signal nets without wires after the route, [[lindex $unwired 0] getName] first."
+  }
+  utl::info FLW 986 "Every signal net with pins has wires."
+}

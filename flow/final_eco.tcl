@@ -142,16 +142,6 @@ if {$removed > 0} {
 }
 # Signal nets with pins but no wires, left so by an earlier step, are
 # routed too.
-proc rkb_unwired_nets {block} {
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
-        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
 set unwired [rkb_unwired_nets $block]
 utl::info FLW 988 "[llength $unwired] signal nets without wires before the route."
 if {([llength $changed] == 0 && [llength $unwired] == 0) || [info exists ::env(RKB_ECO_DRY)]} {
@@ -188,12 +178,24 @@ dict for {name net} $touched {
   }
 }
 # An unwired net that no change touched is marked for the incremental
-# global route by taking one pin off and putting it back.
+# global route by moving its driver one site over and back: the global
+# router takes the nets of a moved cell as changed, as it did for the
+# legalised cells of the step's first trial, while a pin taken off and put
+# back (the step's third trial) left all 14 such nets unrouted.
+set site [[lindex [$block getRows] 0] getSite]
+set step [$site getWidth]
 foreach net $unwired {
   if {![dict exists $touched [$net getName]]} {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      lassign [$inst getLocation] x y
+      set status [$inst getPlacementStatus]
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {$x + $step}] $y
+      $inst setLocation $x $y
+      $inst setPlacementStatus $status
+    }
     dict set touched [$net getName] $net
   }
 }
@@ -205,10 +207,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_3_final_eco_drc.rpt \
 
 # No signal net may be left without wires: the router reports no violation
 # for a net that it did not route.
-set unwired [rkb_unwired_nets $block]
-if {[llength $unwired] > 0} {
-  utl::error FLW 987 "[llength $unwired] signal nets without wires after the route, [[lindex $unwired 0] getName] first."
-}
+rkb_require_wired $block
 
 filler_placement $::env(FILL_CELLS)
 # New cells and fillers join the supply nets by the grid's rules: in the

@@ -7,9 +7,14 @@ RKB_WORK    ?= $(RKB_ROOT)/build/rkb
 RKB_THREADS ?= 6
 # Global placement did not converge on 8 threads (run P2); routing repeats
 # exactly at its own fixed count. Detailed routing took 42 to 45 GB on 14
-# threads (run R2) and 46.6 GB on 12 (run R4), on a machine of 47 GB, so it
-# runs on 8.
-RKB_ROUTE_THREADS ?= 8
+# threads (run R2) and 46.6 GB on 12 (run R4), on a machine of 47 GB, when
+# the layouts reached it with tens of thousands of violations; on the
+# closed layouts since, it peaked at 21.6 GB on 8 threads (run R8's first
+# route) and 20.6 GB after 21 minutes of the same first pass on 12 (trial
+# B from R8's global route), so the router's memory follows the layout, not
+# the thread count. It runs on 12, so that make signoff fits a working day:
+# run R8 spent 2 h 16 min in detailed routing on 8 threads.
+RKB_ROUTE_THREADS ?= 12
 
 # The flow's own makefile runs one step at a time: its rules race under -j
 # (2_floorplan.sdc before 2_1_floorplan.sdc exists).
