@@ -140,8 +140,7 @@ utl::info FLW 992 "The final ECO added or resized [llength $changed] cells and r
 if {$removed > 0} {
   utl::error FLW 993 "The final ECO removed cells; their nets' wires would be left behind."
 }
-# Signal nets with pins but no wires, left so by an earlier step, are
-# routed too.
+# Signal nets with pins but no wires, left so by an earlier step
 set unwired [rkb_unwired_nets $block]
 utl::info FLW 988 "[llength $unwired] signal nets without wires before the route."
 if {([llength $changed] == 0 && [llength $unwired] == 0) || [info exists ::env(RKB_ECO_DRY)]} {
@@ -177,27 +176,19 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-# An unwired net that no change touched is marked for the incremental
-# global route by moving its driver one site over and back: the global
-# router takes the nets of a moved cell as changed, as it did for the
-# legalised cells of the step's first trial, while a pin taken off and put
-# back (the step's third trial) left all 14 such nets unrouted.
-set site [[lindex [$block getRows] 0] getSite]
-set step [$site getWidth]
+# An unwired net that no change touched cannot be routed here: on run R9's
+# database the incremental global route gave no guide to 14 such nets,
+# left by the step's first trial, whether a pin was taken off and put back
+# (round 3) or the driver moved a site over and back (round 4). The step
+# stops on them before its route.
+set untouched {}
 foreach net $unwired {
   if {![dict exists $touched [$net getName]]} {
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-      set inst [$driver getInst]
-      lassign [$inst getLocation] x y
-      set status [$inst getPlacementStatus]
-      $inst setPlacementStatus PLACED
-      $inst setLocation [expr {$x + $step}] $y
-      $inst setLocation $x $y
-      $inst setPlacementStatus $status
-    }
-    dict set touched [$net getName] $net
+    lappend untouched $net
   }
+}
+if {[llength $untouched] > 0} {
+  utl::error FLW 985 "[llength $untouched] signal nets without wires that no change of this step touches, [[lindex $untouched 0] getName] first: an earlier step left them unrouted."
 }
 utl::info FLW 994 "[dict size $touched] nets routed again."
 global_route -end_incremental
