@@ -53,11 +53,11 @@ check-floorplan: place
 RKB_SIGNOFF_JOBS ?= 10
 
 #
-# The rtl check gave different verdicts on one final netlist: it failed in
-# three whole runs on run R8 (1,157 to 1,159 registers unmatched or
-# differing) and passed run on its own (7 of 7 items). Until that is
-# settled (signoff/pending, rtl), the check run on its own stands in, beside
-# the rest; make signoff fails unless it prints PASS for rtl.
+# The rtl check gave different verdicts on run R8's final netlist: it
+# failed in three whole runs (1,157 to 1,159 registers unmatched or
+# differing) and passed when run on its own (7 of 7 items). On run R9's
+# netlist it passed both ways. Both are run: the check on its own beside
+# the rest, and make signoff fails unless it prints PASS for rtl there too.
 signoff: finish
 	status=0; \
 	mkdir -p $(SIGNOFF_OUT); \

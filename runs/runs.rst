@@ -44,6 +44,14 @@ R8   b142754           final layout, GDS,     -47.6         -0.19         -6.4 (
                        ECO, swaps, whole
                        sign-off (release
                        run, 1dbbd13)
+R9   b142754           final ECO on R8's      +0.7          0.0           +6.5 (FF)      0            0       18,382 (final)  r9_final_eco.rst
+                       final layout, GDS,
+                       whole sign-off
+                       (d2d865d)
+R10  b142754           route stage from R8's  +0.4 (ECO     0.0 (ECO      +8.6 (ECO      0            0       --              r10_route_trial.rst
+                       global route, stopped  estimate)     estimate)     estimate)
+                       in the second detailed
+                       route (5559099)
 ===  ================  =====================  ============  ============  =============  ===========  ======  ==============  =======================
 
 Run P4 is the CI flow (make ci, 6 threads) on a clean clone of commit
@@ -76,3 +84,12 @@ Run R8 is the release run on a clean clone of commit 1dbbd13 (make signoff
 to its end). Its setup and hold figures are sign-off's, on the layout
 after the flavour swaps; its cell area is the cell check's (the flow's
 own count of standard-cell area without physical cells).
+
+Run R9 is the final ECO step (flow/final_eco.tcl) run by hand on a copy of
+run R8's swapped final database: not a clean run. Its setup and hold
+figures are sign-off's on the layout after the step's rounds.
+
+Run R10 is the route stage alone from a copy of run R8's global-route
+database, stopped in its second detailed route; its figures are the route
+stage ECO's own, on the extraction of the first route with the changed
+nets estimated, before that route.
