@@ -133,12 +133,16 @@ run on it by hand, as commit 152f47a now does in the step), from 15:51:
   step, because the layout itself has 14 nets without wires; run on R8's
   final database it passed the good database and stopped on one net
   stripped of its wires, as it should.
-* Whole sign-off (recorded, -j 8): every check but routing had reported
-  when this was written; lvs and parasitics fail (the 14 nets), electrical
-  is open under its row (6 pins at FF), and the rest pass: lock, size,
-  structure, design, bench, grid, equiv, coverage, placement, power,
-  slack, corners, gatesim, crossings, mutants (29/30, 19/20), drc,
-  clocks, constrained, exceptions, sdc, macros, ir and rtl.
+* Whole sign-off (recorded, -j 8, 15:51 to 16:37): **SIGNOFF FAIL**, 24
+  passed; lvs, parasitics and routing fail on the 14 nets, routing also
+  on 3 Metal Spacing markers on M6 (cclk_half_0_net and u_ctr/_09307_
+  at 87.2 and 88.1, 172.3 um; cclk_trunk_2_net and u_ctr/net18380 at
+  109.2, 184.3 um), which the detailed router did not report; electrical
+  is open under its row (6 pins at FF). Passing: lock, size, structure,
+  design, bench, grid, equiv, coverage, placement, power (143.6 mW),
+  slack, corners, gatesim, crossings, mutants (29/30, 19/20), drc (154 of
+  770 windows), clocks, constrained, exceptions, sdc, macros, ir (1.23%
+  on VDD, 2.04% on VSS) and rtl.
 * rtl run on its own: PASS, 7 of 7 items (17 of 62,122 compare points on
   random cycles).
 
@@ -154,6 +158,9 @@ lvs                       fails: 14 nets     pass
                           open
 parasitics                fails: the same    pass
                           14 nets
+routing                   fails: the 14      pass
+                          nets and 3 M6
+                          spacing markers
 rtl                       pass               fail
 ========================  =================  =================
 

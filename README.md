@@ -87,9 +87,12 @@ runs/signoff.csv):
 * rtl passes, in the whole run and run on its own (7 of 7 items, 17
   compare points on random cycles);
 
-The whole sign-off on R9 (started 15:51, recorded) had reported every check
-but routing when this was written: 26 pass, lvs and parasitics fail on the
-14 unrouted nets, electrical is open under its row.
+The whole sign-off on R9 (recorded, figures in runs/signoff.csv) ends in
+**SIGNOFF FAIL**: 24 checks pass; lvs, parasitics and routing fail on the
+14 unrouted nets, and routing also on 3 metal-spacing markers on M6
+between two cclk trunk nets (cclk_half_0_net, cclk_trunk_2_net) and data
+nets of u_ctr, which the detailed router had not reported; electrical is
+open under its row. R8's routing check had passed.
 
 
 Open:
@@ -113,6 +116,10 @@ Open:
   compare points on random cycles). Why the verdict on R8's netlist
   depended on the way of running it is not known. make signoff runs the
   check on its own beside the whole run too, and fails unless both pass.
+* Routing on R9: besides the 14 open nets, 3 M6 spacing markers where
+  cclk trunk nets pass u_ctr data nets; the final ECO's first round
+  rerouted the trunk nets of its two resized clock buffers, and the
+  detailed router reported none of the three.
 * Release 1.0 is not made: the design is not signed off.
 
 Weaknesses known and not yet removed: R9 is not a clean run and carries
@@ -153,11 +160,11 @@ commit d8f86f9, on the machine's sign-off and the project's checks.
 | SLVT share | 32% of cells | 12.0% (15,932 of 132,415) | run R9, scripts/check_cells.tcl |
 | Outline | 1.6:1 at 52%, at most 74,010 um2 | 1.600:1, 73,164 um2 | doc/plan.rst 11.1 |
 | Utilization, final | -- | 55.3% with macros | run R9, scripts/check_cells.tcl |
-| Signal layers | M1 to M7, M8/M9 power | routed on M2 to M7, 0 router violations; signoff routing and drc pass (no judged marker on 154 of 770 windows) | run R8 |
+| Signal layers | M1 to M7, M8/M9 power | routed on M2 to M7, 0 router violations; signoff drc passes (154 of 770 windows); signoff routing fails: 14 open nets and 3 M6 spacing markers at cclk trunk nets (R8: pass) | run R9 |
 | RTL proof | every register | passes in the whole run and alone (7 of 7 items), not as a full proof: 17 of 62,122 compare points (u_ghash.z bits) rest on 20,000 random cycles; on R8's netlist it failed in every whole run and passed alone | run R9, signoff rtl |
 | Edge faults (electrical) | 320 ps | none at SS or TT; 6 pins over at FF (324.7 ps) (open, pending row; R8: 81 at SS, 56 at TT, 90 at FF) | run R9, signoff electrical |
-| Static IR drop | 3% per rail | 1.23% on VDD (8.6 mV), 1.97% on VSS (13.8 mV), static, SRAM power estimated | run R8, signoff ir |
-| Power | -- | 143.6 mW (TT, SRAM power estimated) | run R8, signoff power |
+| Static IR drop | 3% per rail | 1.23% on VDD (8.6 mV), 2.04% on VSS (14.3 mV), static, SRAM power estimated | run R9, signoff ir |
+| Power | -- | 143.6 mW (TT, SRAM power estimated) | run R9, signoff power |
 | Detailed routing memory | below the machine's 47 GB | 22.7 GB peak on 12 threads (first route of run R10); 25.8 GB on 8 in the final ECO (run R9); R8's route stage 26.6 GB on 8 | runs R10, R9, R8 |
 | Cell count | about 50,000 (estimate) | 114,384 synthesized cells (about 105,420 logic cells); 132,415 in the final layout without physical cells | run R9, signoff size and scripts/check_cells.tcl |
 | Coverage | 90% lines and branches | 100% / 99.86% | signoff coverage, run R9 |
