@@ -107,7 +107,15 @@ foreach {clock ports} {cclk {0 1 2 3 4 5 6 7} lclk {8} hclk {9}} {
 }
 repair_timing -hold -hold_margin $margin -skip_pin_swap -skip_buffer_removal -verbose
 
-# Net repair once more, for the nets of the hold buffers.
+# Net repair once more, for the nets of the hold buffers. By this point
+# the resizer no longer builds its buffer trees from the placement
+# estimate but from the incremental global route's routes: in round 2 of
+# run R11 this repair stopped at its first net with "Failed to build tree
+# from global routes" (RSZ-0074, u_ctr/_09074_, a route that reached 1 of
+# its 2 pins). The same database, with the placement source set again just
+# before this repair, went through it (the probe of run R11's record), so
+# the source is set again here.
+est::set_parasitics_src placement
 repair_design -slew_margin 10 -verbose
 rkb_split_slew_nets 2
 
