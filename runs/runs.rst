@@ -52,6 +52,11 @@ R10  b142754           route stage from R8's  +0.4 (ECO     0.0 (ECO      +8.6 (
                        global route, stopped  estimate)     estimate)     estimate)
                        in the second detailed
                        route (5559099)
+R11  b142754           release run (e9bcca9)  +4.3          0.0           -2.6 (FF)      0            0       17,964 (final)  r11_release.rst
+                       stopped in the final
+                       ECO's round 2; round
+                       1's layout, GDS, whole
+                       sign-off (f01d5b7)
 ===  ================  =====================  ============  ============  =============  ===========  ======  ==============  =======================
 
 Run P4 is the CI flow (make ci, 6 threads) on a clean clone of commit
@@ -93,3 +98,10 @@ Run R10 is the route stage alone from a copy of run R8's global-route
 database, stopped in its second detailed route; its figures are the route
 stage ECO's own, on the extraction of the first route with the changed
 nets estimated, before that route.
+
+Run R11 is make signoff on a clean clone of commit e9bcca9 with an empty
+build folder, which stopped in the second round of the final ECO
+(RSZ-0074); the finish stage on was run again in the same folder from
+commit f01d5b7 and stopped in the same round on DRT-1231. Its figures are
+sign-off's on the layout of the final ECO's first round, so it is not a
+clean release run.
