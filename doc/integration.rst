@@ -11,7 +11,7 @@ macros and a single supply pair.
 
 Behaviour at the ports and registers is specified in the Sepiolite-RKB
 Interface Specification, and the derivation of the budgets in the
-Sepiolite-RKB Design Specification. Clock figures are those of run R6, the
+Sepiolite-RKB Design Specification. Clock figures are those of run R11, the
 latest routed layout, unless a row names another run; the other measured
 figures are those of run R4 where they name it. The block is not signed off yet. A figure marked
 (estimate) rests on the typical-only SRAM views (section 10).
@@ -94,36 +94,38 @@ mesh port registers, so that the two sides of the channel see the same edge.
 The root port and the AHB fabric are asynchronous to cclk, and their mean
 arrivals are given so that their own budgets can be checked.
 
-The clock figures are collected in the one table below, taken from run R6
+The clock figures are collected in the one table below, taken from run R11
 with extracted parasitics (sign-off's clocks check for the port registers
 and the TT clock-pin edge, scripts/check_clock.tcl for insertion, skew and
-the SS and FF clock-pin edges). The output slacks are run R5's; run R6's
-partial sign-off did not report them separately.
+the SS and FF clock-pin edges). On run R11 the project's clock check fails:
+the latest cclk flop lies 10.2 ps over the insertion limit and the skew 15.9
+ps over its limit at SS (run R9, the layout before, met both with 342.0 and
+79.3 ps). The output slacks are run R5's; later sign-off runs did not
+report them separately.
 
 ====================================================  ===========  ===========  ===========  =============
-Figure, run R6                                        SS           TT           FF           Limit
+Figure, run R11                                       SS           TT           FF           Limit
 ====================================================  ===========  ===========  ===========  =============
-cclk insertion, latest flop                           338.4 ps     n/a          234.2 ps     350 ps at SS
-cclk skew among flops without an offset               76.7 ps      n/a          60.7 ps      80 ps at SS
-Mean cclk arrival at the 338 mesh port registers      265.8 ps     209.0 ps     178.8 ps     Matched by
+cclk insertion, latest flop                           360.2 ps     n/a          261.8 ps     350 ps at SS
+cclk skew among flops without an offset               95.9 ps      n/a          84.6 ps      80 ps at SS
+Mean cclk arrival at the 338 mesh port registers      274.3 ps     217.1 ps     186.6 ps     Matched by
                                                                                              the mesh stop
-Skew of the mesh port registers about their mean      15.2 ps      12.7 ps      11.4 ps      44.4 ps
-Mean lclk arrival at the 282 root port registers      142.1 ps     108.7 ps     90.6 ps
-Skew of the root port registers about their mean      12.4 ps      10.1 ps      9.0 ps       50 ps
-Mean hclk arrival at the 86 AHB port registers        111.3 ps     83.6 ps      68.5 ps
-Skew of the AHB port registers about their mean       7.9 ps       6.0 ps       5.2 ps       200 ps
+Skew of the mesh port registers about their mean      19.2 ps      16.3 ps      14.3 ps      44.4 ps
+Mean lclk arrival at the 282 root port registers      142.3 ps     108.9 ps     90.7 ps
+Skew of the root port registers about their mean      12.2 ps      9.9 ps       8.7 ps       50 ps
+Mean hclk arrival at the 86 AHB port registers        113.8 ps     85.4 ps      69.7 ps
+Skew of the AHB port registers about their mean       10.5 ps      8.1 ps       6.8 ps       200 ps
 Worst output setup slack, all outputs (run R5)        +59.0 ps     +123.0 ps    +153.8 ps    0 ps
 Worst output hold slack, all outputs (run R5)         +107.4 ps    +76.9 ps     +57.9 ps     0 ps
-Largest clock-pin edge                                65.3 ps (a   45.4 ps      39.2 ps      60 ps at TT
-                                                      macro pin)
-Macro clock pins against nominal insertion            Within 28    n/a          Within 16    40 ps
+Largest clock-pin edge                                65.0 ps      48.1 ps      41.3 ps      60 ps at TT
+Macro clock pins against nominal insertion            Within 27    n/a          Within 17    40 ps
                                                       ps                        ps
 ====================================================  ===========  ===========  ===========  =============
 
 The cclk schedule carries no deliberate offset. Every flop, the port registers
 and every macro clock pin are meant to be at nominal insertion, with a
 tolerance of 40 ps for a macro pin (Sepiolite-RKB cclk Skew Schedule, section
-4). Run R5's clock-pin edges (up to 135.2 ps at TT) are closed in run R6 by
+4). Run R5's clock-pin edges (up to 135.2 ps at TT) were closed in run R6 by
 leaf clusters of at most 20 um.
 
 

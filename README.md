@@ -113,8 +113,7 @@ Each detailed route of an ECO takes 12 to 20 minutes however small the
 change. Setup at SS rests on flavour swaps, and the egress line pointer's
 RTL fix (registered copies per line) is not made. Placement does not
 repeat between checkouts, because the checkout path is recorded in the
-floorplan database. doc/integration.rst still gives run R6's clock
-figures, named as R6's. The flow's stages are redone by date (the flow's
+floorplan database. The flow's stages are redone by date (the flow's
 own makefile), not by content: R11's second start needed the finish
 stage's outputs removed by hand.
 
