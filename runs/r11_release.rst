@@ -256,6 +256,10 @@ build/signoff/rtl`` beside it, 20:42 to 21:35:
   modes (wire18993/A, 324.5 ps against 320), none at SS (worst 316.0 ps)
   or TT (307.7 ps); no capacitance fault. The row now carries R11's
   figure, its best of six attempts.
+* drc was also run with seeds 2 and 3 (``signoff run --only drc --seed
+  N -j 2``, each on another 154 of the 770 windows, 21:38 to 22:25): both
+  pass with no judged marker (98,593 and 97,118 markers in the 19 and 18
+  rules that stock blocks break too, not judged).
 * rtl passes in the whole run (7 of 7 items, 2,067 s) and on its own (7
   of 7); 17 of 62,122 compare points rest on random cycles (bits of
   u_ghash.z), as in R9.

@@ -141,7 +141,7 @@ d8f86f9.
 | SLVT share | 32% of cells | 12.6% (15,982 of 126,694) | run R11, scripts/check_cells.tcl |
 | Outline | 1.6:1 at 52%, at most 74,010 um2 | 1.600:1, 73,164 um2 | doc/plan.rst 11.1 |
 | Utilization, final | -- | 54.7% with macros | run R11, scripts/check_cells.tcl |
-| Signal layers | M1 to M7, M8/M9 power | routed on M2 to M7, 0 router violations; signoff drc passes (154 of 770 windows); signoff routing fails: cclk_trunk_0_net open and 2 M6 minimum-area markers on it (R9: 14 open nets, 3 M6 spacing markers; R8: pass) | run R11 |
+| Signal layers | M1 to M7, M8/M9 power | routed on M2 to M7, 0 router violations; signoff drc passes (154 of 770 windows, and on two more draws, seeds 2 and 3); signoff routing fails: cclk_trunk_0_net open and 2 M6 minimum-area markers on it (R9: 14 open nets, 3 M6 spacing markers; R8: pass) | run R11 |
 | RTL proof | every register | passes in the whole run and alone (7 of 7 items), not as a full proof: 17 of 62,122 compare points (u_ghash.z bits) rest on 20,000 random cycles; on R8's netlist it failed in every whole run and passed alone | runs R11 and R9, signoff rtl |
 | Edge faults (electrical) | 320 ps | none at SS or TT; 1 pin over at FF (324.5 ps) (open, pending row; R9: 6 at FF; R8: 81 at SS, 56 at TT, 90 at FF) | run R11, signoff electrical |
 | Static IR drop | 3% per rail | 1.23% on VDD (8.6 mV), 1.20% on VSS (8.4 mV), static, SRAM power estimated | run R11, signoff ir |
@@ -150,7 +150,7 @@ d8f86f9.
 | Cell count | about 50,000 (estimate) | 114,384 synthesized cells (about 105,420 logic cells); 126,694 in the final layout without physical cells | run R11, signoff size and scripts/check_cells.tcl |
 | Coverage | 90% lines and branches | 100% / 99.86% | signoff coverage, run R11 |
 | Mutants | 85% / 70% | 29 of 30, 19 of 20 | signoff mutants, run R11 |
-| CI time | about 20 minutes | 18 and 21 minutes alone; 20 and 25 beside ECO runs | clean clones of e9bcca9, 0444561, d2d865d and d8f86f9 |
+| CI time | about 20 minutes | 18 and 21 minutes alone; 20 and 25 beside ECO runs, 21 beside two drc runs | clean clones of e9bcca9, 0444561, d2d865d, d8f86f9 and 2ece9a1 |
 
 ## Test
 
