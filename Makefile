@@ -49,7 +49,9 @@ check-floorplan: place
 # The whole sign-off runs in the background beside the project's own checks
 # (they took 30 minutes one after the other in run R8, the sign-off 66), on
 # the layout that the finish target built once; its output goes to
-# build/signoff/whole.log and is printed when both are done.
+# build/signoff/whole.log and is printed when both are done. The whole run
+# records its figures in runs/signoff.csv (--record), so that the release
+# run's figures come from make signoff itself.
 RKB_SIGNOFF_JOBS ?= 10
 
 #
@@ -61,7 +63,7 @@ RKB_SIGNOFF_JOBS ?= 10
 signoff: finish
 	status=0; \
 	mkdir -p $(SIGNOFF_OUT); \
-	signoff run $(SIGNOFF_CONFIG) -j $(RKB_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/whole > $(SIGNOFF_OUT)/whole.log 2>&1 & \
+	signoff run $(SIGNOFF_CONFIG) -j $(RKB_SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/whole > $(SIGNOFF_OUT)/whole.log 2>&1 & \
 	whole=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --only rtl -j 2 --out $(SIGNOFF_OUT)/rtl > $(SIGNOFF_OUT)/rtl.log 2>&1 & \
 	rtl=$$!; \

@@ -249,3 +249,431 @@ proc rkb_require_wired {block} {
   }
   utl::info FLW 986 "Every signal net with pins has wires."
 }
+
+# ----------------------------------------------------------------------------
+# Holding untouched wires through an ECO route
+# ----------------------------------------------------------------------------
+
+# The final ECO's detailed route rerouted nets that no change of the step
+# touched: in run R11's round 1 it left cclk_trunk_0_net open at
+# cclk_trunk_0_2/A with two M6 minimum-area markers (sign-off's lvs,
+# parasitics and routing found them; the router reported none), and in
+# run R9 it left three M6 spacing markers on cclk trunk nets. The router
+# loads a net whose first wire path is FIXED as fixed, and neither rips it
+# up nor writes it back. So before that route every untouched net's wire is
+# encoded again with its paths FIXED, and after it ROUTED again, op for op.
+
+# Re-encodes a net's wire with every path of the given type (FIXED or
+# ROUTED) and stops the step if the new op stream differs from the old in
+# anything but the wire-type bits of the path starts.
+proc rkb_rewire {net type} {
+  set wire [$net getWire]
+  set dec [odb::dbWireDecoder]
+  $dec begin $wire
+  set ops {}
+  while {1} {
+    set op [$dec next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} break
+    set jid [$dec getJunctionId]
+    switch $op {
+      0 { lappend ops [list P $jid [$dec getLayer]] }
+      1 { lappend ops [list J $jid [$dec getJunctionValue]] }
+      2 { lappend ops [list S $jid [$dec getJunctionValue] [$dec getLayer]] }
+      3 { lappend ops [list W $jid [$dec getJunctionValue] [$dec getLayer]] }
+      4 { lappend ops [list T $jid {*}[$dec getPoint]] }
+      5 { lappend ops [list X $jid {*}[$dec getPoint_ext]] }
+      6 { lappend ops [list V $jid [$dec getVia]] }
+      7 { lappend ops [list TV $jid [$dec getTechVia]] }
+      8 { lappend ops [list R $jid [$wire getData $jid] [$wire getData [expr {$jid + 1}]] \
+                          [$wire getData [expr {$jid + 2}]] [$wire getData [expr {$jid + 3}]]] }
+      9 { lappend ops [list I $jid [$dec getITerm]] }
+      10 { lappend ops [list B $jid [$dec getBTerm]] }
+      11 { lappend ops [list U $jid [$dec getRule]] }
+      default { utl::error FLW 961 "Net [$net getName]: wire op $op cannot be encoded again." }
+    }
+  }
+  rename $dec ""
+  set old_len [$wire length]
+  set old {}
+  for {set i 0} {$i < $old_len} {incr i} {
+    lappend old [$wire getOpcode $i] [$wire getData $i]
+  }
+  set enc [odb::dbWireEncoder]
+  $enc begin $wire
+  set n [llength $ops]
+  set jmap [dict create]
+  for {set k 0} {$k < $n} {incr k} {
+    set o [lindex $ops $k]
+    set rule {}
+    set next [lindex $ops [expr {$k + 1}]]
+    if {[lindex $next 0] eq "U"} {
+      set rule [list [lindex $next 2]]
+    }
+    switch [lindex $o 0] {
+      P { $enc newPath [lindex $o 2] $type {*}$rule }
+      J { $enc newPath [dict get $jmap [lindex $o 2]] $type {*}$rule }
+      S { $enc newPathShort [dict get $jmap [lindex $o 2]] [lindex $o 3] $type {*}$rule }
+      W { $enc newPathVirtualWire [dict get $jmap [lindex $o 2]] [lindex $o 3] $type {*}$rule }
+      T { dict set jmap [lindex $o 1] [$enc addPoint [lindex $o 2] [lindex $o 3]] }
+      X { dict set jmap [lindex $o 1] [$enc addPoint [lindex $o 2] [lindex $o 3] [lindex $o 4]] }
+      V { dict set jmap [lindex $o 1] [$enc addVia [lindex $o 2]] }
+      TV { dict set jmap [lindex $o 1] [$enc addTechVia [lindex $o 2]] }
+      R { $enc addRect {*}[lrange $o 2 5] }
+      I { $enc addITerm [lindex $o 2] }
+      B { $enc addBTerm [lindex $o 2] }
+      U { utl::error FLW 962 "Net [$net getName]: a rule op that starts no path." }
+    }
+    if {$rule ne {}} {
+      incr k
+    }
+  }
+  $enc end
+  rename $enc ""
+  # Opcodes 0, 1, 2 and 11 start paths (path, short, junction, virtual
+  # wire); their bits 0xe0 hold the wire type.
+  set wire [$net getWire]
+  if {[$wire length] != $old_len} {
+    utl::error FLW 963 "Net [$net getName]: its wire encoded again has [$wire length] ops, against $old_len."
+  }
+  for {set i 0} {$i < $old_len} {incr i} {
+    set a [lindex $old [expr {2 * $i}]]
+    set b [$wire getOpcode $i]
+    if {[lindex $old [expr {2 * $i + 1}]] != [$wire getData $i] ||
+        ($a & 0x1f) != ($b & 0x1f) ||
+        (($a & 0x1f) ni {0 1 2 11} && $a != $b)} {
+      utl::error FLW 964 "Net [$net getName]: its wire encoded again differs at op $i."
+    }
+  }
+}
+
+# Every signal net with wires that is not in the dict 'touched' gets FIXED
+# paths; returns those nets.
+proc rkb_hold_wires {block touched} {
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" ||
+        [dict exists $touched [$net getName]]} {
+      continue
+    }
+    rkb_rewire $net FIXED
+    lappend held $net
+  }
+  utl::info FLW 965 "[llength $held] untouched nets held as FIXED through the route."
+  return $held
+}
+
+proc rkb_release_wires {held} {
+  foreach net $held {
+    rkb_rewire $net ROUTED
+  }
+  utl::info FLW 966 "[llength $held] held nets ROUTED again."
+}
+
+# ----------------------------------------------------------------------------
+# Connectivity of routed nets
+# ----------------------------------------------------------------------------
+
+# A net's metal as a list of nodes, each a list of {layer xl yl xh yh}:
+# one node for each wire segment, via or patch, and one for each pin.
+proc rkb_net_nodes {net} {
+  set nodes {}
+  foreach iterm [$net getITerms] {
+    set node {}
+    foreach g [$iterm getGeometries] {
+      lassign $g layer rect
+      lappend node [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+    lappend nodes $node
+  }
+  foreach bterm [$net getBTerms] {
+    set node {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend node [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend nodes $node
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $nodes
+  }
+  set dec [odb::dbWireDecoder]
+  $dec begin $wire
+  set points [dict create]
+  set layer ""
+  set width 0
+  set last {}
+  while {1} {
+    set op [$dec next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} break
+    set jid [$dec getJunctionId]
+    switch $op {
+      0 - 2 - 3 {
+        set layer [$dec getLayer]
+        set width [$layer getWidth]
+        set last {}
+      }
+      1 {
+        set layer [$dec getLayer]
+        set width [$layer getWidth]
+        set last [dict get $points [$dec getJunctionValue]]
+      }
+      11 {
+        set width [[$dec getRule] getWidth]
+      }
+      4 - 5 {
+        if {$op == 4} {
+          lassign [$dec getPoint] x y
+          set ext [expr {$width / 2}]
+        } else {
+          lassign [$dec getPoint_ext] x y ext
+        }
+        dict set points $jid [list $x $y]
+        if {$last ne {}} {
+          lassign $last x0 y0
+          set h [expr {$width / 2}]
+          lappend nodes [list [list [$layer getName] \
+            [expr {min($x0, $x) - ($x0 == $x ? $h : $ext)}] [expr {min($y0, $y) - ($y0 == $y ? $h : $ext)}] \
+            [expr {max($x0, $x) + ($x0 == $x ? $h : $ext)}] [expr {max($y0, $y) + ($y0 == $y ? $h : $ext)}]]]
+        } else {
+          # a path's first point alone still marks its layer there
+          set h [expr {$width / 2}]
+          lappend nodes [list [list [$layer getName] [expr {$x - $h}] [expr {$y - $h}] [expr {$x + $h}] [expr {$y + $h}]]]
+        }
+        set last [list $x $y]
+      }
+      6 - 7 {
+        set via [expr {$op == 6 ? [$dec getVia] : [$dec getTechVia]}]
+        lassign $last x y
+        set node {}
+        foreach box [$via getBoxes] {
+          lappend node [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+        lappend nodes $node
+        dict set points $jid $last
+        set layer [$dec getLayer]
+        set width [$layer getWidth]
+      }
+      8 {
+        lassign $last x y
+        lappend nodes [list [list [$layer getName] [expr {$x + [$wire getData $jid]}] [expr {$y + [$wire getData [expr {$jid + 1}]]}] \
+                               [expr {$x + [$wire getData [expr {$jid + 2}]]}] [expr {$y + [$wire getData [expr {$jid + 3}]]}]]]
+      }
+    }
+  }
+  rename $dec ""
+  return $nodes
+}
+
+# Root of a node in the union-find array of rkb_open_pins
+proc rkb_find {arr i} {
+  upvar $arr p
+  while {$p($i) != $i} {
+    set p($i) $p($p($i))
+    set i $p($i)
+  }
+  return $i
+}
+
+# Number of pins that the wires do not join to the net's first pin
+# (shapes on one layer that touch or overlap are joined).
+proc rkb_open_pins {net} {
+  set nodes [rkb_net_nodes $net]
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  set n [llength $nodes]
+  if {$pins < 2} {
+    return 0
+  }
+  for {set i 0} {$i < $n} {incr i} {
+    set parent($i) $i
+  }
+  for {set i 0} {$i < $n} {incr i} {
+    foreach a [lindex $nodes $i] {
+      lassign $a la ax0 ay0 ax1 ay1
+      for {set j [expr {$i + 1}]} {$j < $n} {incr j} {
+        foreach b [lindex $nodes $j] {
+          lassign $b lb bx0 by0 bx1 by1
+          if {$la eq $lb && $ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} {
+            set ri [rkb_find parent $i]
+            set rj [rkb_find parent $j]
+            if {$ri != $rj} {
+              set parent($ri) $rj
+            }
+            break
+          }
+        }
+      }
+    }
+  }
+  set root [rkb_find parent 0]
+  set open 0
+  for {set i 1} {$i < $pins} {incr i} {
+    if {[rkb_find parent $i] != $root} {
+      incr open
+    }
+  }
+  return $open
+}
+
+# Stops the step if a net of the list has a pin that its wires do not
+# reach. tests/cases/open_bad.tcl shows it failing.
+proc rkb_require_connected {nets} {
+  set open {}
+  foreach net $nets {
+    if {[rkb_open_pins $net] > 0} {
+      lappend open [$net getName]
+    }
+  }
+  if {[llength $open] > 0} {
+    utl::error FLW 967 "[llength $open] routed nets with a pin that their wires do not reach, [lindex $open 0] first."
+  }
+  utl::info FLW 968 "Every one of [llength $nets] routed nets reaches all its pins."
+}
+
+# ----------------------------------------------------------------------------
+# The late end of the cclk tree on the routed layout
+# ----------------------------------------------------------------------------
+
+# Run R11's routed tree ended 10 ps over the insertion limit and 16 ps over
+# the skew limit at SS (own clock check: latest 360.2 ps, earliest flop
+# 264.3 ps), and all of its late end lay under one trunk branch,
+# cclk_trunk_1_5, whose routed wires took 20 to 50 ps more than the clock
+# tree stage's estimate. Some of those leaves sit behind leaf-balance delay
+# buffers (leaf_delay_*, BUFx2) that the estimate had asked for; the others
+# (cclk_leaf_199 to 205 under cclk_trunk_1_5_2, a BUFx4 on 8.8 fF) have
+# none. Each sink later than the target is traced up to the port: where a
+# delay buffer lies above it, the lowest such buffer is taken out (its loads
+# go to its input net); where none does, the two lowest clock buffers of
+# its path move one size up in the clock tree's table.
+
+# Latest arrival at a cclk register clock pin, in ps, and the pin
+proc rkb_latest_clock {} {
+  set latest {0 ""}
+  foreach pin [all_registers -clock_pins -clock cclk] {
+    set late [rkb_late_arrival $pin]
+    if {$late ne "" && $late > [lindex $latest 0]} {
+      set latest [list $late [get_full_name $pin]]
+    }
+  }
+  return $latest
+}
+
+# Returns {late pin insts} for each cclk register clock pin later than
+# target, insts from the sink's driver up to the port.
+proc rkb_late_clock_paths {target} {
+  set paths {}
+  foreach pin [all_registers -clock_pins -clock cclk] {
+    set late [rkb_late_arrival $pin]
+    if {$late eq "" || $late <= $target} {
+      continue
+    }
+    set insts {}
+    set iterm [sta::sta_to_db_pin $pin]
+    for {set level 0} {$level < 30 && $iterm ne "NULL"} {incr level} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      lappend insts $inst
+      set iterm "NULL"
+      foreach input {A CLK} {
+        set candidate [$inst findITerm $input]
+        if {$candidate ne "NULL"} {
+          set iterm $candidate
+          break
+        }
+      }
+    }
+    lappend paths [list $late $pin $insts]
+  }
+  return [lsort -real -decreasing -index 0 $paths]
+}
+
+# Sizes up, through the resizer, the two lowest table buffers of each late
+# path that has no delay buffer; returns the number resized.
+proc rkb_upsize_late_paths {paths} {
+  set order [dict keys $::rkb_clock_buffers]
+  set picks [dict create]
+  foreach path $paths {
+    lassign $path late pin insts
+    if {[llength [lsearch -all -inline -glob [lmap i $insts {$i getName}] leaf_delay_*]] > 0} {
+      continue
+    }
+    set taken 0
+    foreach inst $insts {
+      set master [[$inst getMaster] getName]
+      if {![dict exists $::rkb_clock_buffers $master]} {
+        continue
+      }
+      set index [lsearch $order $master]
+      if {$index < [llength $order] - 1 && ![dict exists $picks [$inst getName]]} {
+        dict set picks [$inst getName] [list $master [lindex $order [expr {$index + 1}]] $late]
+      }
+      if {[incr taken] == 2} {
+        break
+      }
+    }
+  }
+  dict for {name pick} $picks {
+    lassign $pick from to late
+    utl::info FLW 940 [format "Clock buffer %s above a sink at %.1f ps: %s -> %s." $name $late $from $to]
+    replace_cell [sta::find_instance $name] $to
+  }
+  return [dict size $picks]
+}
+
+# Takes out the lowest delay buffer of each late path by database edits
+# (its loads go to its input net); returns the names of those input nets.
+# Through the resizer (remove_buffers) the removal stopped on GRT-0703: the
+# resizer merges the global routes of the two nets, and the incremental
+# global route has no route segment at the moved load. The caller reads the
+# estimate and the extraction again afterwards and estimates the returned
+# nets (EST-0104 otherwise in the next repair).
+proc rkb_remove_late_delays {paths} {
+  set block [ord::get_db_block]
+  set buffers [dict create]
+  foreach path $paths {
+    lassign $path late pin insts
+    foreach inst $insts {
+      if {[string match leaf_delay_* [$inst getName]]} {
+        if {![dict exists $buffers [$inst getName]]} {
+          dict set buffers [$inst getName] $late
+        }
+        break
+      }
+    }
+  }
+  set nets {}
+  dict for {name late} $buffers {
+    set inst [$block findInst $name]
+    set in  [[$inst findITerm A] getNet]
+    set out [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    foreach iterm $loads {
+      $iterm connect $in
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    utl::info FLW 941 [format "Delay buffer %s above a sink at %.1f ps taken out; its %d loads go to %s." \
+                         $name $late [llength $loads] [$in getName]]
+    lappend nets [$in getName]
+  }
+  return [lsort -unique $nets]
+}

@@ -76,12 +76,30 @@ global_route -start_incremental
 
 source $::env(RKB_FLOW)/eco_procs.tcl
 
-# A resized clock driver leaves the estimator's state behind (EST-0104 in
-# the next repair, through replace_cell as through swapMaster), so the
-# estimate and the extraction are read again after the resizes.
-if {[rkb_resize_late_clock_buffers 10.0] > 0} {
+# The tree's late end (flow/eco_procs.tcl, rkb_late_clock_paths): sinks
+# later than the target get the two lowest clock buffers of their path one
+# size up, or lose the lowest delay buffer above them. A resized clock
+# driver leaves the estimator's state behind (EST-0104 in the next repair,
+# through replace_cell as through swapMaster), and so does a removal; so
+# the estimate and the extraction are read again after them, and each net
+# that received a removed buffer's loads takes the placement estimate.
+set late_paths [rkb_late_clock_paths $::env(RKB_CLOCK_LATE_TARGET)]
+utl::info FLW 942 [format "%d cclk register clock pins later than %s ps." [llength $late_paths] $::env(RKB_CLOCK_LATE_TARGET)]
+set upsized [rkb_upsize_late_paths $late_paths]
+incr upsized [rkb_resize_late_clock_buffers 10.0]
+set trimmed_nets [rkb_remove_late_delays $late_paths]
+if {$upsized + [llength $trimmed_nets] > 0} {
   estimate_parasitics -placement
   read_spef $::env(RESULTS_DIR)/6_final.spef
+  foreach name $trimmed_nets {
+    est::estimate_parasitic_net [sta::find_net $name]
+  }
+}
+set trimmed_cells [dict create]
+dict for {name master} $before {
+  if {[string match leaf_delay_* $name] && [$block findInst $name] eq "NULL"} {
+    dict set trimmed_cells $name 1
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -89,7 +107,13 @@ if {[rkb_resize_late_clock_buffers 10.0] > 0} {
 # ----------------------------------------------------------------------------
 
 repair_design -slew_margin 10 -verbose
+# Far-load splits down to RKB_SPLIT_SLEW_PS: the step sees one extraction,
+# while sign-off extracts each corner; on run R11 a scan-enable load
+# (wire18993/A) read 300.5 ps at FF here and 324.5 ps in sign-off's FF
+# view, over the library's 320-ps limit.
+set_max_transition $::env(RKB_SPLIT_SLEW_PS) [current_design]
 rkb_split_slew_nets 3
+set_max_transition $::env(RKB_SLEW_LIMIT_PS) [current_design]
 
 repair_timing -setup -setup_margin $::env(RKB_FINAL_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal \
   -repair_tns 100 -max_passes $::env(RKB_GRT_REPAIR_PASSES) -verbose
@@ -117,8 +141,12 @@ repair_timing -hold -hold_margin $margin -skip_pin_swap -skip_buffer_removal -ve
 # the source is set again here.
 est::set_parasitics_src placement
 repair_design -slew_margin 10 -verbose
+set_max_transition $::env(RKB_SPLIT_SLEW_PS) [current_design]
 rkb_split_slew_nets 2
+set_max_transition $::env(RKB_SLEW_LIMIT_PS) [current_design]
 
+lassign [rkb_latest_clock] latest latest_pin
+utl::info FLW 943 [format "cclk after the repairs: latest arrival %.1f ps at %s." $latest $latest_pin]
 sta::redirect_file_append_begin $report
 rkb_eco_slack "after the ECO's repairs (extracted, changed nets estimated)"
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
@@ -140,18 +168,19 @@ dict for {name master} $after {
   }
 }
 dict for {name master} $before {
-  if {![dict exists $after $name] && ![string match FILLER* $name]} {
+  if {![dict exists $after $name] && ![string match FILLER* $name] &&
+      ![dict exists $trimmed_cells $name]} {
     incr removed
   }
 }
-utl::info FLW 992 "The final ECO added or resized [llength $changed] cells and removed $removed."
+utl::info FLW 992 "The final ECO added or resized [llength $changed] cells, took out [dict size $trimmed_cells] delay buffers of the clock tree and removed $removed other cells."
 if {$removed > 0} {
   utl::error FLW 993 "The final ECO removed cells; their nets' wires would be left behind."
 }
 # Signal nets with pins but no wires, left so by an earlier step
 set unwired [rkb_unwired_nets $block]
 utl::info FLW 988 "[llength $unwired] signal nets without wires before the route."
-if {([llength $changed] == 0 && [llength $unwired] == 0) || [info exists ::env(RKB_ECO_DRY)]} {
+if {([llength $changed] == 0 && [llength $unwired] == 0 && [llength $trimmed_nets] == 0) || [info exists ::env(RKB_ECO_DRY)]} {
   global_route -end_incremental
   return
 }
@@ -179,6 +208,9 @@ foreach inst $changed {
     }
   }
 }
+foreach name $trimmed_nets {
+  dict set touched $name [$block findNet $name]
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -201,12 +233,22 @@ if {[llength $untouched] > 0} {
 utl::info FLW 994 "[dict size $touched] nets routed again."
 global_route -end_incremental
 
+# Every other net keeps its wires as they are: they are held as FIXED
+# through the route (flow/eco_procs.tcl, rkb_hold_wires). Without this the
+# router rerouted nets that no change touched: run R11's round 1 left
+# cclk_trunk_0_net open with two M6 minimum-area markers, and round 2
+# stopped on DRT-1231 at the SE pin of a log-unit flop 20 um from every
+# change.
+set held_nets [rkb_hold_wires $block $touched]
 detailed_route -output_drc $::env(REPORTS_DIR)/6_3_final_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+rkb_release_wires $held_nets
 
-# No signal net may be left without wires: the router reports no violation
-# for a net that it did not route.
+# No signal net may be left without wires, and each routed net must reach
+# all its pins: the router reports no violation for a net that it did not
+# route, nor for one that it left open.
 rkb_require_wired $block
+rkb_require_connected [dict values $touched]
 
 filler_placement $::env(FILL_CELLS)
 # New cells and fillers join the supply nets by the grid's rules: in the

@@ -247,4 +247,15 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
+# Each net that this route changed, and each clock trunk net, must reach
+# all its pins (the router reports no violation for an open net; run R11's
+# final ECO left a trunk net open).
+set checked [dict values $touched]
+foreach net [$block getNets] {
+  if {[string match cclk_trunk* [$net getName]] && ![dict exists $touched [$net getName]]} {
+    lappend checked $net
+  }
+}
+rkb_require_connected $checked
+
 # The final stage extracts the layout again and reports its timing.
