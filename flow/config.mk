@@ -176,14 +176,3 @@ export RKB_FINAL_HOLD_MARGIN = 5
 # Setup margin in ps for the same step: the changed nets are repaired on a
 # placement estimate and routed after it.
 export RKB_FINAL_SETUP_MARGIN = 5
-# The same step's far-load splits act on load pins over this slew in ps, 92%
-# of the libraries' 320-ps default_max_transition (RKB_SLEW_LIMIT_PS): on run
-# R11 sign-off's FF extraction read 8% more slew than the flow's one
-# extraction on the worst load.
-export RKB_SPLIT_SLEW_PS = 294
-export RKB_SLEW_LIMIT_PS = 320
-# cclk sinks later than this at SS, in ps, lose the lowest leaf-balance delay
-# buffer above them or have the two lowest clock buffers of their path sized
-# up (flow/eco_procs.tcl): 7 ps inside the 350-ps insertion limit, and 79 ps
-# over run R11's earliest flop (264.3 ps) for the 80-ps skew limit.
-export RKB_CLOCK_LATE_TARGET = 343

@@ -76,30 +76,15 @@ global_route -start_incremental
 
 source $::env(RKB_FLOW)/eco_procs.tcl
 
-# The tree's late end (flow/eco_procs.tcl, rkb_late_clock_paths): sinks
-# later than the target get the two lowest clock buffers of their path one
-# size up, or lose the lowest delay buffer above them. A resized clock
-# driver leaves the estimator's state behind (EST-0104 in the next repair,
-# through replace_cell as through swapMaster), and so does a removal; so
-# the estimate and the extraction are read again after them, and each net
-# that received a removed buffer's loads takes the placement estimate.
-set late_paths [rkb_late_clock_paths $::env(RKB_CLOCK_LATE_TARGET)]
-utl::info FLW 942 [format "%d cclk register clock pins later than %s ps." [llength $late_paths] $::env(RKB_CLOCK_LATE_TARGET)]
-set upsized [rkb_upsize_late_paths $late_paths]
-incr upsized [rkb_resize_late_clock_buffers 10.0]
-set trimmed_nets [rkb_remove_late_delays $late_paths]
-if {$upsized + [llength $trimmed_nets] > 0} {
+# A resized clock driver leaves the estimator's state behind (EST-0104 in
+# the next repair, through replace_cell as through swapMaster), so the
+# estimate and the extraction are read again after the resizes. The tree's
+# other changes that trial E2 tried here (late sinks' buffers sized up,
+# leaf-balance delay buffers taken out) moved the routed clock too far
+# from its estimate (runs/e1_final_eco_trials.rst), and are not made.
+if {[rkb_resize_late_clock_buffers 10.0] > 0} {
   estimate_parasitics -placement
   read_spef $::env(RESULTS_DIR)/6_final.spef
-  foreach name $trimmed_nets {
-    est::estimate_parasitic_net [sta::find_net $name]
-  }
-}
-set trimmed_cells [dict create]
-dict for {name master} $before {
-  if {[string match leaf_delay_* $name] && [$block findInst $name] eq "NULL"} {
-    dict set trimmed_cells $name 1
-  }
 }
 
 # ----------------------------------------------------------------------------
@@ -107,13 +92,7 @@ dict for {name master} $before {
 # ----------------------------------------------------------------------------
 
 repair_design -slew_margin 10 -verbose
-# Far-load splits down to RKB_SPLIT_SLEW_PS: the step sees one extraction,
-# while sign-off extracts each corner; on run R11 a scan-enable load
-# (wire18993/A) read 300.5 ps at FF here and 324.5 ps in sign-off's FF
-# view, over the library's 320-ps limit.
-set_max_transition $::env(RKB_SPLIT_SLEW_PS) [current_design]
 rkb_split_slew_nets 3
-set_max_transition $::env(RKB_SLEW_LIMIT_PS) [current_design]
 
 repair_timing -setup -setup_margin $::env(RKB_FINAL_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal \
   -repair_tns 100 -max_passes $::env(RKB_GRT_REPAIR_PASSES) -verbose
@@ -141,9 +120,7 @@ repair_timing -hold -hold_margin $margin -skip_pin_swap -skip_buffer_removal -ve
 # the source is set again here.
 est::set_parasitics_src placement
 repair_design -slew_margin 10 -verbose
-set_max_transition $::env(RKB_SPLIT_SLEW_PS) [current_design]
 rkb_split_slew_nets 2
-set_max_transition $::env(RKB_SLEW_LIMIT_PS) [current_design]
 
 lassign [rkb_latest_clock] latest latest_pin
 utl::info FLW 943 [format "cclk after the repairs: latest arrival %.1f ps at %s." $latest $latest_pin]
@@ -168,19 +145,18 @@ dict for {name master} $after {
   }
 }
 dict for {name master} $before {
-  if {![dict exists $after $name] && ![string match FILLER* $name] &&
-      ![dict exists $trimmed_cells $name]} {
+  if {![dict exists $after $name] && ![string match FILLER* $name]} {
     incr removed
   }
 }
-utl::info FLW 992 "The final ECO added or resized [llength $changed] cells, took out [dict size $trimmed_cells] delay buffers of the clock tree and removed $removed other cells."
+utl::info FLW 992 "The final ECO added or resized [llength $changed] cells and removed $removed."
 if {$removed > 0} {
   utl::error FLW 993 "The final ECO removed cells; their nets' wires would be left behind."
 }
 # Signal nets with pins but no wires, left so by an earlier step
 set unwired [rkb_unwired_nets $block]
 utl::info FLW 988 "[llength $unwired] signal nets without wires before the route."
-if {([llength $changed] == 0 && [llength $unwired] == 0 && [llength $trimmed_nets] == 0) || [info exists ::env(RKB_ECO_DRY)]} {
+if {([llength $changed] == 0 && [llength $unwired] == 0) || [info exists ::env(RKB_ECO_DRY)]} {
   global_route -end_incremental
   return
 }
@@ -207,9 +183,6 @@ foreach inst $changed {
       dict set touched [$net getName] $net
     }
   }
-}
-foreach name $trimmed_nets {
-  dict set touched $name [$block findNet $name]
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
