@@ -17,17 +17,17 @@ stopped so that the final ECO could run again alone.
 1. First Detailed Route
 =======================
 
-================================  ===================  ===================
-Item                              Run R10 (12 threads) Run R8 (8 threads)
-================================  ===================  ===================
-Violations after the first pass   48,620               48,620
-Violations at the end             0                    0
-Router CPU time                   6 h 49 min           8 h 13 min
-Elapsed                           55 min 12 s, beside  67 min 31 s
+================================  ====================  ===================
+Item                              Run R10 (12 threads)  Run R8 (8 threads)
+================================  ====================  ===================
+Violations after the first pass   48,620                48,620
+Violations at the end             0                     0
+Router CPU time                   6 h 49 min            8 h 13 min
+Elapsed                           55 min 12 s, beside   67 min 31 s
                                   two sign-off runs
                                   and the final ECO
-Peak memory                       22.7 GB              22.0 GB
-================================  ===================  ===================
+Peak memory                       22.7 GB               22.0 GB
+================================  ====================  ===================
 
 The first pass found the same 48,620 violations as R8's: the router repeats
 its input's work at either thread count. Its memory did not grow with the

@@ -290,7 +290,8 @@ Power at TT                    143.7 mW     143.6 mW     143.6 mW
 Time to the final layout       1 h 57 min   --           4 h 6 min
                                (to the
                                first
-                               round's end)
+                               round's
+                               end)
 =============================  ===========  ===========  ===========
 
 10. What the Run Decided

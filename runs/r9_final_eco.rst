@@ -76,8 +76,9 @@ After repairs (estimate)        setup +5.2, hold +5.2  setup +5.2, hold +5.3
 Detailed route                  0 violations, 20 min   0 violations, 19.5 min
                                 (peak 25.7 GB, 8       (peak 25.8 GB)
                                 threads)
-After route (extracted)         setup -8.0, hold -1.6, setup +0.7, hold
-                                3 slew pins: missed    +5.3, 0 slew pins: met
+After route (extracted)         setup -8.0, hold       setup +0.7, hold
+                                -1.6, 3 slew pins:     +5.3, 0 slew pins:
+                                missed                 met
 Round time                      about 40 min           about 42 min
 ==============================  =====================  =====================
 

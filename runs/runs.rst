@@ -50,13 +50,21 @@ R9   b142754           final ECO on R8's      +0.7          0.0           +6.5 (
                        (d2d865d)
 R10  b142754           route stage from R8's  +0.4 (ECO     0.0 (ECO      +8.6 (ECO      0            0       --              r10_route_trial.rst
                        global route, stopped  estimate)     estimate)     estimate)
-                       in the second detailed
-                       route (5559099)
+                       in the second
+                       detailed route
+                       (5559099)
 R11  b142754           release run (e9bcca9)  +4.3          0.0           -2.6 (FF)      0            0       17,964 (final)  r11_release.rst
                        stopped in the final
                        ECO's round 2; round
-                       1's layout, GDS, whole
-                       sign-off (f01d5b7)
+                       1's layout, GDS,
+                       whole sign-off
+                       (f01d5b7)
+E1   b142754           final ECO round 2 on   +5.8          0.0           +5.0           --           0       --              e1_final_eco_trials.rst
+                       R11's round-1 layout,
+                       nets held (d26d658)
+E2   b142754           as E1, with a trim of  -20.2         -0.11         -14.9          --           0       --              e1_final_eco_trials.rst
+                       the tree's late end,
+                       splits at 294 ps
 ===  ================  =====================  ============  ============  =============  ===========  ======  ==============  =======================
 
 Run P4 is the CI flow (make ci, 6 threads) on a clean clone of commit
@@ -105,3 +113,8 @@ build folder, which stopped in the second round of the final ECO
 commit f01d5b7 and stopped in the same round on DRT-1231. Its figures are
 sign-off's on the layout of the final ECO's first round, so it is not a
 clean release run.
+
+Trials E1 and E2 are the final ECO step run once more, as its second
+round, on copies of run R11's first-round database; their figures are
+the step's own, on its extraction after its route (not sign-off's), and
+no layout was kept from them.
