@@ -50,7 +50,9 @@ after the first, then 13, 12 for seven iterations, 18, 15 for four, then
 each of the 118 routed nets reached all its pins.
 
 On the step's new extraction: **met**, setup +5.8 ps, hold +5.0 ps, 0
-slew pins (round 1: setup +4.3 ps, hold -1.8 ps).
+slew pins (round 1: setup +4.3 ps, hold -1.8 ps). The project's clock
+check on the result fails as on run R11 (no clock net changed): latest
+360.2 ps and skew 95.9 ps at SS, skew 84.6 ps at FF.
 
 The wires of every signal net were compared op for op between the input
 database and the output: 129,015 are identical, every clock net among
@@ -83,6 +85,10 @@ held. The route took 21 min 0 s (peak 28.5 GB) over 18 iterations (462
 violations after the first, then 28, 29, 13, 12 for seven, 21, 15 for
 four, 0).
 
+The project's clock check on the result (scripts/check_clock.tcl on the
+step's extraction) **passes at both corners**: latest 342.9 ps and skew
+78.7 ps at SS (the earliest flop at 264.2 ps), 241.0 ps and 63.8 ps at FF.
+
 Routed and extracted: **missed**, setup -20.2 ps (u_pool/staged_index,
 u_xts/buf_line and data_ptr, u_ctr/hw_data), hold -14.9 ps (write data
 of u_hold's bank 2 macro at FF), and scan_out[9] at 399.1 ps over the
@@ -97,10 +103,14 @@ over the limit already on that estimate, after the 294-ps splits.
 
 * The held nets (commit d26d658) stay in the step: they remove both of
   run R11's faults, and the round met.
-* The trim and the lower split level were taken out again (commit
-  659b59b): a clock-net change inside the final ECO is repaired on an
-  estimate that the routed trunk does not follow. The late end of the
-  tree and the FF slew stay open; the late end has to be settled where
-  the tree is built and routed, before the final ECO.
+* The trim met its aim on the routed layout (the clock check passes),
+  but the round that made it missed on setup and hold, since its repairs
+  ran on an estimate that the rerouted trunk nets did not follow; a
+  further round on the new extraction was not tried. The split at 294
+  ps made a new slew fault at a port. Both were taken out again (commit
+  659b59b) before release run R12 began, as neither had a round that
+  met. Next: the trim in the first round, followed by rounds that repair
+  the data paths on its extraction, or the late end settled where the
+  tree is built, before the route.
 * The route stage's ECO now also checks its routed nets and every cclk
   trunk net with rkb_require_connected.
