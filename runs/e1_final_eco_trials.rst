@@ -103,6 +103,12 @@ over the limit already on that estimate, after the 294-ps splits.
 
 * The held nets (commit d26d658) stay in the step: they remove both of
   run R11's faults, and the round met.
+* A third round's repairs were run on E2's output and extraction
+  without its route (RKB_ECO_DRY, flow of commit 659b59b, whose trim no
+  longer acts; the latest arrival was 342.9 ps): 1 net buffer, 3 setup
+  buffers, 27 hold buffers, 39 cells changed, 31 nets to route, and on
+  the estimate setup +6.4 ps, hold +5.0 ps with no slew pin (scan_out[9]
+  repaired). That round's route was not run.
 * The trim met its aim on the routed layout (the clock check passes),
   but the round that made it missed on setup and hold, since its repairs
   ran on an estimate that the rerouted trunk nets did not follow; a
