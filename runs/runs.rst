@@ -59,6 +59,10 @@ R11  b142754           release run (e9bcca9)  +4.3          0.0           -2.6 (
                        1's layout, GDS,
                        whole sign-off
                        (f01d5b7)
+R12  b142754           release run (659b59b)  -0.8 (round   0.0           +5.1 (round    0            0       17,927 (round   r12_release.rst
+                       to the final ECO's     1, flow)                    1, flow)                            1)
+                       second round; no
+                       sign-off yet
 E1   b142754           final ECO round 2 on   +5.8          0.0           +5.0           --           0       --              e1_final_eco_trials.rst
                        R11's round-1 layout,
                        nets held (d26d658)
@@ -118,3 +122,8 @@ Trials E1 and E2 are the final ECO step run once more, as its second
 round, on copies of run R11's first-round database; their figures are
 the step's own, on its extraction after its route (not sign-off's), and
 no layout was kept from them.
+
+Run R12 is make signoff on a clean clone of commit 659b59b with an empty
+build folder. Its figures are the flow's own on the final ECO's first
+round (setup and hold on the flow's extraction; cell area from the cell
+check); its sign-off had not ended when the row was written.

@@ -1,0 +1,82 @@
+====================
+Run R12: Release Run
+====================
+
+``make signoff`` on a clean clone of commit 659b59b with an empty build
+folder, started at 00:19 on 2026-12-28. Beside it ran, for the first 26
+minutes, a CI trial of the same commit (passed) and, for a few minutes at
+a time, the project's clock check on copies of trials E1 and E2 and on
+this run's global-route database. Threads as the flow sets them:
+synthesis and placement 6, clock tree 6, global and detailed routing 12.
+
+Against run R11 the flow differs in the final ECO only (commits d26d658
+and 659b59b): every untouched net is held FIXED through its detailed
+route, and each routed net must reach all its pins
+(runs/e1_final_eco_trials.rst); the route stage's ECO checks its routed
+nets and every cclk trunk net the same way; make signoff's whole run
+records its figures (--record).
+
+1. Synthesis, Placement, Clock Tree, Global Route
+=================================================
+
+=============================  =================  =================
+Item                           Run R12            Run R11
+=============================  =================  =================
+Synthesis                      4 min 7 s          3 min 2 s
+Placement (global and          12 min 58 s        8 min 38 s
+detailed)
+cclk WNS / TNS at placement    -45.8 ps /         -47.9 ps /
+                               -1.49 ns           -1.55 ns
+Clock tree stage               7 min 18 s         4 min 52 s
+Setup / hold after its repair  +0.2 / +6.8 ps     +0.4 / +7.6 ps
+Hold buffers placed there      6,399              6,522
+Global route                   17 min 20 s, no    11 min 26 s, no
+                               overflow           overflow
+Setup on global-route          -207.5 ps before,  -197.9 ps before,
+parasitics                     -22.5 ps after     -0.4 ps after
+                               repair             repair
+cclk at global route (own      latest 323.1 ps,   --
+check, SS, global-route        skew 63.9 ps:
+estimate)                      pass
+=============================  =================  =================
+
+The stage times are longer than R11's where the CI trial shared the
+machine (synthesis to the clock tree).
+
+2. Route Stage
+==============
+
+The route stage took 1 h 23 min on 12 threads (01:04 to 02:26). The first
+detailed route took 38 min 51 s, peak 22.8 GB (49,386 violations after
+its first iteration, then 7,051, 5,168, 266, 6, 3, 2, 2, 0). The route
+stage's ECO, on the extraction: setup -64.0 ps and hold -12.7 ps before
+it; 17 clock buffers above the latest sinks, none needing a new size; 49
+net buffers, 14 setup buffers and 52 cells resized, 1,004 hold buffers
+and 18 more for the scan inputs in shift mode, 90 buffers from the net
+repair rounds on estimated new nets; 1,987 cells changed, 3,914 nets
+routed again; on its estimate setup +0.1 ps, hold -3.3 ps.
+The second detailed route took 21 min 13 s, peak 26.2 GB (32,467
+violations after its first iteration, then 2,088, 1,199, 45, 4, 4, 0),
+and the new connectivity check found every one of its 3,914 routed nets
+and the 344 cclk trunk nets reaching all their pins.
+
+3. Finish, Flavour Swaps, Final ECO
+===================================
+
+Fill, extraction and the final report took 9 minutes (02:26 to 02:35).
+The swap step began at setup -35.4 ps and hold +1.0 ps on the flow's
+extraction, swapped 65 cells from LVT to SLVT and ended at setup +1.3 ps,
+hold +1.0 ps (R11: 147 cells, -27.7 to +0.6 ps). The final ECO's first
+round began at 02:38.
+
+Round 1 (02:38 to 03:17): latest cclk arrival 326.8 ps at SS on the
+finish stage's extraction (R11: 360.2 ps), so no clock buffer needed a
+new size; net repair found 1 net over the limit and split it; setup
+repair found nothing to do; hold repair inserted 2 buffers, and 2 more for
+the scan inputs in shift mode; 19 cells changed, 15 nets without wires,
+36 nets routed, 128,490 untouched nets held FIXED. On its estimate:
+setup +5.2 ps, hold +5.1 ps. The detailed route reached 0 violations;
+every signal net had wires and each of the 36 routed nets reached all
+its pins. Routed and extracted: setup **-0.8 ps** at one endpoint
+(u_ctr/hw_data[16]), hold +5.1 ps, 0 slew pins: missed by 0.8 ps, so a
+second round began at 03:18.

@@ -43,44 +43,36 @@ runs, coverage 100% of lines and 99.86% of branches, mutants caught), the
 constraints of both modes, the flow through placement, and the clock-domain
 crossings.
 
-The last release run is run R11 (record in runs/r11_release.rst): `make
-signoff` on a clean clone of commit e9bcca9 with an empty build folder.
-Synthesis to the end of the route stage took 1 h 29 min, and the first
-round of the final ECO ended at 1 h 57 min with setup +4.3 ps, hold -1.8
-ps and no slew pin on the flow's extraction. The second round stopped
-the run: its net repair built a buffer tree from the incremental global
-route and failed (RSZ-0074). Commit f01d5b7 sets the placement source
-again before that repair; the finish stage on was then run again in the
-same build folder, and the second round stopped again, this time in its
-detailed route (DRT-1231, a pin far from every change without an access
-point). So run R11's layout is the final ECO's first round, and **R11 is
-not a clean release run**. The GDS was written from that database, and
-the whole sign-off (with --record, figures in runs/signoff.csv), the rtl
-check on its own and the project's checks were run on it by hand with
-make signoff's commands.
+The last release run is run R12 (record in runs/r12_release.rst): `make
+signoff` on a clean clone of commit 659b59b with an empty build folder,
+started at 00:19. Its flow ran without a stop from synthesis through the
+route stage (1 h 23 min, 0 router violations), the finish stage and the
+flavour swaps (setup -35.4 to +1.3 ps), and the final ECO's first round
+ended at 03:17 with hold +5.1 ps, no slew pin and setup **-0.8 ps** at
+one endpoint on the flow's extraction, so a second round began. That is
+the first run in which the final ECO's detailed route held every
+untouched net (trials E1 and E2, runs/e1_final_eco_trials.rst, on copies
+of run R11's database: the fault that left a clock trunk net open in R11
+and the DRT-1231 stop of its second round are gone) and checked that
+each routed net reaches all its pins. **R12 has no sign-off verdict in
+this commit**: the sign-off of make signoff begins after the last round
+and the GDS, and did not finish before this commit (see the record for
+how far it got).
 
-Sign-off on run R11: **SIGNOFF FAIL**, 22 checks pass; failed: routing,
-lvs, parasitics, slack; open: electrical.
+The project's checks on R12's first-round layout (run by hand on a copy
+of it): the clock check **passes** at SS (latest 326.8 ps, skew 61.5 ps)
+and at FF (228.5 / 48.4 ps), every macro within the schedule's band; the
+cell check passes (hold buffers 3.3%, needed 0.3% at SS and 1.2% at FF;
+SLVT 12.4%; utilization 54.7%).
 
-* slack: setup **passes at +4.3 ps** at SS (R9: +0.7, R8: -47.6); hold
-  fails at FF by 2.6 ps on 16 scan links between entries of the log unit
-  (the capture clock arrives 40 ps after the launch clock there), whose
-  cells are already the slowest flavour that the dont-use list allows;
-* lvs, parasitics and routing fail on one net, cclk_trunk_0_net, open at
-  the input of cclk_trunk_0_2, with two M6 minimum-area markers on it:
-  the final ECO's detailed route rerouted this trunk net, which no
-  change of the step touched, and reported no violation (R9's three M6
-  markers lay on trunk nets too);
-* electrical stays open under its row: 1 pin over 320 ps at FF
-  (wire18993/A, 324.5 ps), none at SS or TT (R9: 6 at FF; R8: 81, 56,
-  90);
-* rtl passes, in the whole run and on its own (7 of 7 items; 17 of 62,122
-  compare points on random cycles);
-* the project's clock check **fails**: latest cclk arrival 360.2 ps and
-  skew 95.9 ps at SS, skew 84.6 ps at FF (R9: 342.0 / 79.3 ps, pass); the
-  cell check passes (hold buffers 3.5%, needed 0.5% at SS and 1.4% at FF;
-  SLVT 12.6%; utilization 54.7%); scan shift and the four-state reset
-  simulation pass, and every bad-input case fails its check.
+The last whole sign-off is run R11's (commit e9bcca9 up to the final
+ECO's first round, run again from f01d5b7): **SIGNOFF FAIL**, 22 checks
+pass; failed: routing, lvs, parasitics (one clock trunk net left open by
+the final ECO's route, the fault that the held nets remove), slack (hold
+-2.6 ps at FF on log-unit scan links; setup +4.3 ps passes); open:
+electrical (1 pin over 320 ps at FF, wire18993/A, 324.5 ps). rtl passes
+in the whole run and on its own. R11's clock check failed (360.2 ps,
+skew 95.9 ps at SS).
 
 Earlier layouts: run R8 (release run of commit 1dbbd13, runs/r8_release.rst)
 ended in SIGNOFF FAIL with setup -47.6 ps; run R9 (runs/r9_final_eco.rst),
@@ -89,40 +81,41 @@ the final ECO run by hand on a copy of R8's database, passed slack (+0.7 /
 
 Open:
 
-* A clean release run. The final ECO's second round cannot yet run
-  through: with f01d5b7 its repairs pass, and its detailed route stopped
-  on DRT-1231 (u_log/g_counter[5].counter_q[28]/SE) although pin access
-  had found an access point for every pin and no changed cell lies within
-  3 um of that flop; the cause is not known.
-* The final ECO's detailed route changes nets that the step did not
-  touch: on R11 it left cclk_trunk_0_net open, on R9 three M6 spacing
-  markers on trunk nets. Untouched nets, the clock trunk first, need to be
-  held in that route, and the step's wire check (rkb_require_wired) asks
-  only whether a net has wires, not whether they reach every pin.
-* Hold at FF on the log unit's scan links (-2.6 ps, 16 endpoints) and the
-  cclk tree's late end (360.2 ps at u_pool/staged_block at SS, skew 95.9
-  ps); on R9 both passed.
-* Electrical (pending row): 1 pin over the limit at FF on R11.
+* Sign-off of a clean release run: R12's sign-off had not ended when this
+  commit was made. make signoff needs about 3 h 50 min on this machine
+  (flow about 2 h 50 min with two final-ECO rounds, sign-off about 55
+  min), close to the six hours of a working session.
+* Electrical (pending row): 1 pin over the limit at FF on R11. The
+  flow's single extraction reads that pin 24 ps under sign-off's FF
+  view; splitting far loads at 92% of the limit (trial E2) made a new
+  port fault and was not kept.
+* The cclk tree's late end varies from run to run (R11: 360.2 ps, R12:
+  326.8 ps at SS): the clock-tree stage's estimate does not follow the
+  routed trunk on every branch. A late-end trim in the final ECO (trial
+  E2) passed the clock check on R11's layout but needs a further round
+  for setup and hold, and is not in the flow.
 * Release 1.0 is not made: the design is not signed off.
 
 Weaknesses known and not yet removed: the route stage's ECO
 (flow/route_post.tcl) makes its net repairs after its timing repairs in
 the same order as the final ECO did, without setting the placement source
-again; it did not fail in R10 or R11, but the same fault can stop it.
-Each detailed route of an ECO takes 12 to 20 minutes however small the
-change. Setup at SS rests on flavour swaps, and the egress line pointer's
-RTL fix (registered copies per line) is not made. Placement does not
-repeat between checkouts, because the checkout path is recorded in the
-floorplan database. The flow's stages are redone by date (the flow's
-own makefile), not by content: R11's second start needed the finish
-stage's outputs removed by hand.
+again; it did not fail in R10, R11 or R12, but the same fault can stop
+it. Its second detailed route is a full route of its changed nets with
+every other net free to move (now checked for opens afterwards). Each
+detailed route of an ECO takes about 20 minutes however small the change
+(R12's second round: 1 cell, 2 nets). Setup at SS rests on flavour
+swaps, and the egress line pointer's RTL fix (registered copies per
+line) is not made. Placement does not repeat between checkouts, because
+the checkout path is recorded in the floorplan database. The flow's
+stages are redone by date (the flow's own makefile), not by content.
 
 The table gives each target of the specification against the latest figure,
 with the run and commit that produced it. Run R11's figures are from commit
 e9bcca9 up to the final ECO's first round (run again from f01d5b7 with the
 same result), on the machine's sign-off and the project's checks; run
-R9's from R8's layout (commit 1dbbd13) with the final ECO of commit
-d8f86f9.
+R12's from commit 659b59b, on the project's checks on its first-round
+layout (no sign-off figure yet); run R9's from R8's layout (commit
+1dbbd13) with the final ECO of commit d8f86f9.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -133,12 +126,12 @@ d8f86f9.
 | cclk setup at SS, placed | within 5% (-44 ps) before the tree | -47.9 ps (open, 3.9 ps over); R8: -46.5 | run R11 placement |
 | Setup at SS, routed, both modes | 0 ps | +4.3 ps at SS (pass; one clock trunk net open, see above); R9: +0.7 ps; R8: -47.6 ps | run R11 |
 | Hold at SS / TT / FF, routed, func and shift | 0 ps | -2.6 ps at FF in both modes, 16 endpoints (fail); R9: +6.5 ps at FF (pass); R8: -6.4 ps | run R11 |
-| cclk insertion / skew at SS | 350 ps / 80 ps | 360.2 / 95.9 ps (fail); FF 261.8 / 84.6 ps (fail on skew); R9: 342.0 / 79.3 ps (pass) | run R11, scripts/check_clock.tcl |
+| cclk insertion / skew at SS | 350 ps / 80 ps | R12 (first round): 326.8 / 61.5 ps, FF 228.5 / 48.4 ps (pass); R11: 360.2 / 95.9 ps (fail), FF 261.8 / 84.6 ps; R9: 342.0 / 79.3 ps (pass) | runs R12 and R11, scripts/check_clock.tcl |
 | Mesh port skew | 44.4 ps | 19.2 ps at SS, 16.3 at TT, 14.3 at FF (338 port registers) | run R11, signoff clocks |
 | Clock-pin edge at TT | 60 ps | 48.1 ps | run R11, signoff clocks |
 | Deliberate offsets | within 120 ps | none; every macro pin within the schedule's 40-ps band at SS and FF | run R11, scripts/check_clock.tcl |
-| Hold buffers | 10% of std-cell area | 3.5% in all (8,705); needed 0.5% at SS, 1.4% at FF | run R11, scripts/check_cells.tcl |
-| SLVT share | 32% of cells | 12.6% (15,982 of 126,694) | run R11, scripts/check_cells.tcl |
+| Hold buffers | 10% of std-cell area | R12 (first round): 3.3% in all (8,179); needed 0.3% at SS, 1.2% at FF; R11: 3.5%, 0.5% / 1.4% | runs R12 and R11, scripts/check_cells.tcl |
+| SLVT share | 32% of cells | R12 (first round): 12.4% (15,691 of 126,146); R11: 12.6% | runs R12 and R11, scripts/check_cells.tcl |
 | Outline | 1.6:1 at 52%, at most 74,010 um2 | 1.600:1, 73,164 um2 | doc/plan.rst 11.1 |
 | Utilization, final | -- | 54.7% with macros | run R11, scripts/check_cells.tcl |
 | Signal layers | M1 to M7, M8/M9 power | routed on M2 to M7, 0 router violations; signoff drc passes (154 of 770 windows, and on two more draws, seeds 2 and 3); signoff routing fails: cclk_trunk_0_net open and 2 M6 minimum-area markers on it (R9: 14 open nets, 3 M6 spacing markers; R8: pass) | run R11 |
@@ -146,11 +139,11 @@ d8f86f9.
 | Edge faults (electrical) | 320 ps | none at SS or TT; 1 pin over at FF (324.5 ps) (open, pending row; R9: 6 at FF; R8: 81 at SS, 56 at TT, 90 at FF) | run R11, signoff electrical |
 | Static IR drop | 3% per rail | 1.23% on VDD (8.6 mV), 1.20% on VSS (8.4 mV), static, SRAM power estimated | run R11, signoff ir |
 | Power | -- | 143.7 mW (TT, SRAM power estimated) | run R11, signoff power |
-| Detailed routing memory | below the machine's 47 GB | 26.4 GB peak on 12 threads in the route stage, 26.0 GB in the final ECO (run R11); R8's route stage 26.6 GB on 8 | runs R11, R8 |
+| Detailed routing memory | below the machine's 47 GB | 26.2 GB peak on 12 threads in the route stage (run R12); final ECO 28.1 to 28.5 GB with every untouched net held (trials E1, E2); R11: 26.4 / 26.0 GB | runs R12, R11, trials E1 and E2 |
 | Cell count | about 50,000 (estimate) | 114,384 synthesized cells (about 105,420 logic cells); 126,694 in the final layout without physical cells | run R11, signoff size and scripts/check_cells.tcl |
 | Coverage | 90% lines and branches | 100% / 99.86% | signoff coverage, run R11 |
 | Mutants | 85% / 70% | 29 of 30, 19 of 20 | signoff mutants, run R11 |
-| CI time | about 20 minutes | 18 and 21 minutes alone; 20 and 25 beside ECO runs, 21 beside two drc runs | clean clones of e9bcca9, 0444561, d2d865d, d8f86f9 and 2ece9a1 |
+| CI time | about 20 minutes | 18 and 21 minutes alone; 20 and 25 beside ECO runs, 21 beside two drc runs, 26 beside release run R12 | clean clones of e9bcca9, 0444561, d2d865d, d8f86f9, 2ece9a1 and 659b59b |
 
 ## Test
 
