@@ -11,7 +11,7 @@ block with 19 SRAM macros and three AES round engines (ENGINES = 3) at
 1.125 GHz, built from SystemVerilog with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Final layout, run R11 (make signoff of commit e9bcca9 to the final ECO's first round; fill and decap cells cover the core)](runs/r11_final.png)
+![Layout after the final ECO's first round, run R12 (make signoff of commit 659b59b; fill and decap cells cover the core)](runs/r12_final.png)
 
 The specification is doc/plan.rst (design, floorplan, clocking, size) and
 doc/interface.rst (ports, formats, registers, resets). doc/design_review.rst
