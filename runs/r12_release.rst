@@ -80,3 +80,38 @@ every signal net had wires and each of the 36 routed nets reached all
 its pins. Routed and extracted: setup **-0.8 ps** at one endpoint
 (u_ctr/hw_data[16]), hold +5.1 ps, 0 slew pins: missed by 0.8 ps, so a
 second round began at 03:18.
+
+Round 2 (03:18 to 03:54): latest cclk arrival 326.8 ps; 1 cell changed,
+2 nets routed, 128,524 untouched nets held; the detailed route reached 0
+violations, both routed nets reached all their pins. Routed and
+extracted: **met**, setup +5.2 ps, hold +5.1 ps, 0 slew pins. The flow
+from synthesis to the final ECO's last round took 3 h 35 min (00:19 to
+03:54). The GDS was then written by the flow's do-gds target and make
+signoff went on to its sign-off.
+
+The layout picture in runs/r12_final.png is of round 1's layout
+(scripts/layout_picture.py on that round's DEF); round 2 changed one cell
+and two nets.
+
+4. The Project's Checks on Round 1's Layout
+===========================================
+
+Run by hand on a copy of round 1's database and extraction, while round
+2 ran (make signoff runs the same checks on the final layout after the
+last round):
+
+=============================  ==========================================
+Check                          Run R12, round 1 (run R11)
+=============================  ==========================================
+cclk at SS                     latest 326.8 ps at
+                               u_result_merge/fifo_entry[2][40], skew
+                               61.5 ps (late 265.3 to 326.8 ps): pass
+                               (R11: 360.2 / 95.9 ps, fail)
+cclk at FF                     latest 228.5 ps, skew 48.4 ps: pass
+                               (R11: 261.8 / 84.6 ps, fail on skew)
+Macro groups                   every macro pin within the schedule's
+                               +-40 ps at SS and FF: pass
+Hold buffers                   8,179, 3.3% of cell area; needed 660
+                               (0.3%) at SS and 3,072 (1.2%) at FF: pass
+SLVT share / utilization       12.4% (15,691 of 126,146) / 54.7%: pass
+=============================  ==========================================
