@@ -59,10 +59,10 @@ R11  b142754           release run (e9bcca9)  +4.3          0.0           -2.6 (
                        1's layout, GDS,
                        whole sign-off
                        (f01d5b7)
-R12  b142754           release run (659b59b)  -0.8 (round   0.0           +5.1 (round    0            0       17,927 (round   r12_release.rst
-                       to the final ECO's     1, flow)                    1, flow)                            1)
-                       second round; no
-                       sign-off yet
+R12  b142754           release run (659b59b)  +5.2 (flow)   0.0           +5.1 (flow)    0            0       17,927 (round   r12_release.rst
+                       to the final ECO's                                                                     1)
+                       second round (met);
+                       sign-off partly run
 E1   b142754           final ECO round 2 on   +5.8          0.0           +5.0           --           0       --              e1_final_eco_trials.rst
                        R11's round-1 layout,
                        nets held (d26d658)
@@ -124,6 +124,7 @@ the step's own, on its extraction after its route (not sign-off's), and
 no layout was kept from them.
 
 Run R12 is make signoff on a clean clone of commit 659b59b with an empty
-build folder. Its figures are the flow's own on the final ECO's first
-round (setup and hold on the flow's extraction; cell area from the cell
-check); its sign-off had not ended when the row was written.
+build folder. Its setup and hold figures are the flow's own on the final
+ECO's last round (round 2, on the flow's extraction), its cell area the
+cell check's on round 1's layout; its sign-off had not ended when the row
+was written (the record says which checks had reported).

@@ -48,8 +48,10 @@ signoff` on a clean clone of commit 659b59b with an empty build folder,
 started at 00:19. Its flow ran without a stop from synthesis through the
 route stage (1 h 23 min, 0 router violations), the finish stage and the
 flavour swaps (setup -35.4 to +1.3 ps), and the final ECO's first round
-ended at 03:17 with hold +5.1 ps, no slew pin and setup **-0.8 ps** at
-one endpoint on the flow's extraction, so a second round began. That is
+ended at 03:17 with hold +5.1 ps, no slew pin and setup -0.8 ps at one
+endpoint on the flow's extraction; its second round (1 cell, 2 nets)
+**met** at 03:54: setup +5.2 ps, hold +5.1 ps, no slew pin, 3 h 35 min
+after the start. That is
 the first run in which the final ECO's detailed route held every
 untouched net (trials E1 and E2, runs/e1_final_eco_trials.rst, on copies
 of run R11's database: the fault that left a clock trunk net open in R11
