@@ -115,3 +115,37 @@ Hold buffers                   8,179, 3.3% of cell area; needed 660
                                (0.3%) at SS and 3,072 (1.2%) at FF: pass
 SLVT share / utilization       12.4% (15,691 of 126,146) / 54.7%: pass
 =============================  ==========================================
+
+make signoff's own run of the same checks on the final layout (round 2)
+gave the same figures: clock check pass at SS (326.8 / 61.5 ps) and FF
+(228.5 / 48.4 ps), cell check pass (3.3%; 0.3% / 1.2%; SLVT 12.4%,
+15,692 of 126,146; utilization 54.7%), scan shift through the ten chains
+pass, and every bad-input case (cells, clock, unwired, open, scan) fails
+its check as it should.
+
+5. Sign-off (Partial)
+=====================
+
+make signoff's whole run (``signoff run signoff/rkb.toml -j 10 --record
+--out build/signoff/whole``) began at about 03:55, beside the rtl check on
+its own and the project's checks. When this record was written (04:24),
+19 checks had reported:
+
+* **slack PASSES** (36 of 36 items): setup and hold in both modes at
+  every corner with sign-off's extraction (R11 failed on hold at FF);
+* parasitics passes (R11 failed on the open trunk net);
+* **lvs FAILS** on 4 shorts: u_ctr/_00017_ to u_xts/net27704,
+  u_ctr/g_window[10].u_gate.u_icg_leaf_3_net to u_ctr/net18369,
+  u_hold/net27702 to u_xts/_00185_, gh_hf_data[125] to net27707. The
+  router reported 0 violations in every route of the run; which step
+  made the shorts was not read before this record;
+* electrical is open under its row: 14 pins over 320 ps at FF in both
+  modes (worst u_xts/_08765_/A1, 327.9 ps), none reported at SS or TT;
+  the row's best stays run R11's (1 pin);
+* pass: size, structure, design, bench, equiv, coverage, grid,
+  crossings, power, placement, gatesim, ir, mutants, macros, corners.
+
+Not yet reported at that time: drc, rtl (whole run and alone), clocks,
+constrained, exceptions, sdc, routing, goals, and the verdict. The run
+was left going; a session stop ends it, and its remaining figures are
+not in this record.

@@ -57,15 +57,23 @@ untouched net (trials E1 and E2, runs/e1_final_eco_trials.rst, on copies
 of run R11's database: the fault that left a clock trunk net open in R11
 and the DRT-1231 stop of its second round are gone) and checked that
 each routed net reaches all its pins. **R12 has no sign-off verdict in
-this commit**: the sign-off of make signoff begins after the last round
-and the GDS, and did not finish before this commit (see the record for
-how far it got).
+this commit**: make signoff's whole sign-off began at about 03:55 and had
+reported 19 checks when this commit was made. **slack passes** (setup and
+hold, both modes, every corner) and parasitics passes; **lvs fails on 4
+shorts** (u_ctr/_00017_ to u_xts/net27704 and three more; the router
+reported none, and the step that made them was not read); electrical
+stays open under its row with 14 pins over 320 ps at FF (worst 327.9
+ps); size, structure, design, bench, equiv, coverage, grid, crossings,
+power, placement, gatesim, ir, mutants, macros and corners pass; drc,
+rtl, clocks, routing and the rest had not reported.
 
-The project's checks on R12's first-round layout (run by hand on a copy
-of it): the clock check **passes** at SS (latest 326.8 ps, skew 61.5 ps)
-and at FF (228.5 / 48.4 ps), every macro within the schedule's band; the
-cell check passes (hold buffers 3.3%, needed 0.3% at SS and 1.2% at FF;
-SLVT 12.4%; utilization 54.7%).
+The project's checks on R12's final layout (make signoff's own run; the
+same figures on round 1's layout by hand): the clock check **passes** at
+SS (latest 326.8 ps, skew 61.5 ps) and at FF (228.5 / 48.4 ps), every
+macro within the schedule's band; the cell check passes (hold buffers
+3.3%, needed 0.3% at SS and 1.2% at FF; SLVT 12.4%; utilization 54.7%);
+scan shift and the four-state reset simulation pass; every bad-input
+case fails its check.
 
 The last whole sign-off is run R11's (commit e9bcca9 up to the final
 ECO's first round, run again from f01d5b7): **SIGNOFF FAIL**, 22 checks
@@ -84,10 +92,12 @@ the final ECO run by hand on a copy of R8's database, passed slack (+0.7 /
 Open:
 
 * Sign-off of a clean release run: R12's sign-off had not ended when this
-  commit was made. make signoff needs about 3 h 50 min on this machine
-  (flow about 2 h 50 min with two final-ECO rounds, sign-off about 55
-  min), close to the six hours of a working session.
-* Electrical (pending row): 1 pin over the limit at FF on R11. The
+  commit was made, and lvs fails on it with 4 shorts that no route
+  reported. make signoff needs about 4 h 30 min on this machine (flow 3
+  h 35 min with two final-ECO rounds, sign-off about 55 min), close to
+  the six hours of a working session.
+* Electrical (pending row): 1 pin over the limit at FF on R11, 14 on
+  R12 (327.9 ps). The
   flow's single extraction reads that pin 24 ps under sign-off's FF
   view; splitting far loads at 92% of the limit (trial E2) made a new
   port fault and was not kept.
@@ -126,8 +136,8 @@ layout (no sign-off figure yet); run R9's from R8's layout (commit
 | Discarded lines on the east port | none | 0 of 80 lines of 20 discarded TLPs | bench test=workload, b142754 |
 | Key-store port waits | 0 | 0 | bench test=workload, 08d0f3a |
 | cclk setup at SS, placed | within 5% (-44 ps) before the tree | -47.9 ps (open, 3.9 ps over); R8: -46.5 | run R11 placement |
-| Setup at SS, routed, both modes | 0 ps | +4.3 ps at SS (pass; one clock trunk net open, see above); R9: +0.7 ps; R8: -47.6 ps | run R11 |
-| Hold at SS / TT / FF, routed, func and shift | 0 ps | -2.6 ps at FF in both modes, 16 endpoints (fail); R9: +6.5 ps at FF (pass); R8: -6.4 ps | run R11 |
+| Setup at SS, routed, both modes | 0 ps | R12: signoff slack passes (figure in build only, not read into this table); R11: +4.3 ps at SS (pass; one clock trunk net open, see above); R9: +0.7 ps | runs R12 and R11 |
+| Hold at SS / TT / FF, routed, func and shift | 0 ps | R12: signoff slack passes (36 of 36 items); R11: -2.6 ps at FF in both modes, 16 endpoints (fail); R9: +6.5 ps at FF (pass) | runs R12 and R11 |
 | cclk insertion / skew at SS | 350 ps / 80 ps | R12 (first round): 326.8 / 61.5 ps, FF 228.5 / 48.4 ps (pass); R11: 360.2 / 95.9 ps (fail), FF 261.8 / 84.6 ps; R9: 342.0 / 79.3 ps (pass) | runs R12 and R11, scripts/check_clock.tcl |
 | Mesh port skew | 44.4 ps | 19.2 ps at SS, 16.3 at TT, 14.3 at FF (338 port registers) | run R11, signoff clocks |
 | Clock-pin edge at TT | 60 ps | 48.1 ps | run R11, signoff clocks |
