@@ -147,5 +147,5 @@ its own and the project's checks. When this record was written (04:24),
 
 Not yet reported at that time: drc, rtl (whole run and alone), clocks,
 constrained, exceptions, sdc, routing, goals, and the verdict. The run
-was left going; a session stop ends it, and its remaining figures are
+was left going; it was stopped before its end, and its remaining figures are
 not in this record.

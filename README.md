@@ -95,7 +95,7 @@ Open:
   commit was made, and lvs fails on it with 4 shorts that no route
   reported. make signoff needs about 4 h 30 min on this machine (flow 3
   h 35 min with two final-ECO rounds, sign-off about 55 min), close to
-  the six hours of a working session.
+  six hours.
 * Electrical (pending row): 1 pin over the limit at FF on R11, 14 on
   R12 (327.9 ps). The
   flow's single extraction reads that pin 24 ps under sign-off's FF
