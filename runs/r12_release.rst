@@ -128,8 +128,7 @@ its check as it should.
 
 make signoff's whole run (``signoff run signoff/rkb.toml -j 10 --record
 --out build/signoff/whole``) began at about 03:55, beside the rtl check on
-its own and the project's checks. When this record was written (04:24),
-19 checks had reported:
+its own and the project's checks. By 04:24, 19 checks had reported:
 
 * **slack PASSES** (36 of 36 items): setup and hold in both modes at
   every corner with sign-off's extraction (R11 failed on hold at FF);
@@ -145,7 +144,8 @@ its own and the project's checks. When this record was written (04:24),
 * pass: size, structure, design, bench, equiv, coverage, grid,
   crossings, power, placement, gatesim, ir, mutants, macros, corners.
 
-Not yet reported at that time: drc, rtl (whole run and alone), clocks,
-constrained, exceptions, sdc, routing, goals, and the verdict. The run
+By 04:33 drc (154 of 770 windows) and rtl had passed in the whole run,
+and rtl had passed on its own (7 of 7 items). Not reported by then:
+clocks, constrained, exceptions, sdc, routing, goals, and the verdict. The run
 was left going; it was stopped before its end, and its remaining figures are
 not in this record.

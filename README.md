@@ -64,8 +64,9 @@ shorts** (u_ctr/_00017_ to u_xts/net27704 and three more; the router
 reported none, and the step that made them was not read); electrical
 stays open under its row with 14 pins over 320 ps at FF (worst 327.9
 ps); size, structure, design, bench, equiv, coverage, grid, crossings,
-power, placement, gatesim, ir, mutants, macros and corners pass; drc,
-rtl, clocks, routing and the rest had not reported.
+power, placement, gatesim, ir, mutants, macros and corners pass; by
+04:33 drc and rtl (in the whole run and alone) passed too; clocks,
+routing and four more had not reported.
 
 The project's checks on R12's final layout (make signoff's own run; the
 same figures on round 1's layout by hand): the clock check **passes** at
