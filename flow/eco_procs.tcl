@@ -533,6 +533,208 @@ proc rkb_require_connected {nets} {
 }
 
 # ----------------------------------------------------------------------------
+# Markers of the router's own checker around routed nets
+# ----------------------------------------------------------------------------
+
+# Run R12's final ECO routed its changed nets beside the held ones and the
+# router ended at 0 violations, yet sign-off's lvs check found four shorts
+# between those nets and held wires: u_xts/net27704 (a new BUFx6f's output)
+# lay on the M2 track and V2 of u_ctr/_00017_, and u_hold/net27702's pin
+# patch on the M2 of u_xts/_00185_. The router's checker (check_drc), run on
+# that database with every wire ROUTED, reports all four as Short and Cut
+# Short markers. The checker must run in a process of its own: within the
+# ECO's process it reuses the router's design as loaded for the route, with
+# the held nets fixed, and it keeps a net's wires as first loaded (it found
+# nothing in tests/cases/markers_bad.tcl when run once before the wires
+# were changed). So flow/final_check_run.tcl runs it after each round of
+# the final ECO on a box around each net that the round routed, and the
+# next round routes the nets that its markers name again.
+
+# Bounding box of a net's metal, grown by margin (database units); {} for a
+# net without shapes.
+proc rkb_net_box {net margin} {
+  set box {}
+  foreach node [rkb_net_nodes $net] {
+    foreach shape $node {
+      lassign $shape layer x0 y0 x1 y1
+      if {$box eq {}} {
+        set box [list $x0 $y0 $x1 $y1]
+      } else {
+        lassign $box a0 b0 a1 b1
+        set box [list [expr {min($a0, $x0)}] [expr {min($b0, $y0)}] [expr {max($a1, $x1)}] [expr {max($b1, $y1)}]]
+      }
+    }
+  }
+  if {$box eq {}} {
+    return {}
+  }
+  lassign $box x0 y0 x1 y1
+  return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+
+# Boxes that overlap are merged into their bounding box until none overlap.
+proc rkb_merge_boxes {boxes} {
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set out {}
+    foreach b $boxes {
+      set joined 0
+      for {set i 0} {$i < [llength $out]} {incr i} {
+        lassign [lindex $out $i] a0 b0 a1 b1
+        lassign $b x0 y0 x1 y1
+        if {$x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1} {
+          lset out $i [list [expr {min($a0, $x0)}] [expr {min($b0, $y0)}] [expr {max($a1, $x1)}] [expr {max($b1, $y1)}]]
+          set joined 1
+          set merged 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend out $b
+      }
+    }
+    set boxes $out
+  }
+  return $boxes
+}
+
+# Runs the router's checker on each box and returns its markers, each a
+# list {type sources layer bbox}, sources as written by the checker
+# (net:NAME and the like). A report that is missing, or a line of it that
+# does not parse, stops the step.
+proc rkb_check_boxes {boxes report} {
+  set markers [dict create]
+  set k 0
+  foreach box $boxes {
+    set file "${report}.$k"
+    file delete -force $file
+    drt::check_drc -output_file $file -box $box
+    if {![file exists $file]} {
+      utl::error FLW 954 "The router's checker wrote no report for box $box ($file)."
+    }
+    set f [open $file]
+    set type ""
+    set srcs ""
+    foreach line [split [read $f] "\n"] {
+      if {[string trim $line] eq ""} {
+        continue
+      } elseif {[regexp {^violation type: (.+)$} $line -> t]} {
+        set type [string trim $t]
+        set srcs ""
+      } elseif {[regexp {^\s*srcs:(.*)$} $line -> s]} {
+        set srcs [string trim $s]
+      } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $line -> x0 y0 x1 y1 layer]} {
+        if {$type eq ""} {
+          utl::error FLW 955 "$file: a marker box without its type."
+        }
+        dict set markers [list $type $srcs $layer [list $x0 $y0 $x1 $y1]] 1
+        set type ""
+      } else {
+        close $f
+        utl::error FLW 955 "$file: a line that does not parse: $line"
+      }
+    }
+    close $f
+    incr k
+  }
+  return [dict keys $markers]
+}
+
+# Names of the nets among a marker's sources
+proc rkb_marker_nets {marker} {
+  set nets {}
+  # split on blanks alone: a name such as gh_hf_data\[125\] keeps its
+  # backslashes, as the database spells it
+  foreach src [regexp -all -inline {\S+} [lindex $marker 1]] {
+    if {[string match net:* $src]} {
+      lappend nets [string range $src 4 end]
+    }
+  }
+  return $nets
+}
+
+# Markers between two objects that name at least one net of the dict
+# 'nets'. A marker that names a single net is left out: on run R12's
+# database before its final ECO the checker gave 598 of them (spacing, end
+# of line and width markers within one net's own wires, where sign-off's
+# drc check passed), against 117 between two nets and 5 between a net and
+# a cell, and none that names two nets is a short.
+proc rkb_markers_on {markers nets} {
+  set on {}
+  foreach m $markers {
+    if {[llength [regexp -all -inline {\S+} [lindex $m 1]]] < 2} {
+      continue
+    }
+    foreach name [rkb_marker_nets $m] {
+      if {[dict exists $nets $name]} {
+        lappend on $m
+        break
+      }
+    }
+  }
+  return $on
+}
+
+# The router's markers on boxes around the nets of the dict 'nets' (1 um
+# margin) between two objects, one of them a net of the dict; the others
+# found in the boxes are counted in the log.
+proc rkb_routed_markers {nets report} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set boxes {}
+  dict for {name net} $nets {
+    set box [rkb_net_box $net $dbu]
+    if {$box ne {}} {
+      lappend boxes $box
+    }
+  }
+  set boxes [rkb_merge_boxes $boxes]
+  set all [rkb_check_boxes $boxes $report]
+  set on [rkb_markers_on $all $nets]
+  utl::info FLW 956 "The router's checker on [llength $boxes] boxes around [dict size $nets] routed nets: [llength $on] markers on those nets, [expr {[llength $all] - [llength $on]}] others."
+  foreach m [lrange $on 0 19] {
+    utl::info FLW 957 "  [lindex $m 0] on [lindex $m 2] at [lindex $m 3]: [lindex $m 1]"
+  }
+  return $on
+}
+
+# Detailed route of the nets of the dict 'touched' with every other net
+# held (rkb_hold_wires); then no signal net may be left without wires, and
+# each routed net must reach all its pins: the router reports no violation
+# for a net that it did not route, nor for one that it left open.
+proc rkb_route_held {block touched report} {
+  set held_nets [rkb_hold_wires $block $touched]
+  detailed_route -output_drc ${report}_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  rkb_release_wires $held_nets
+  rkb_require_wired $block
+  rkb_require_connected [dict values $touched]
+}
+
+# Names of a file, one to a line, as a dict name -> net; a name that the
+# database does not hold stops the step.
+proc rkb_read_net_names {block file} {
+  set nets [dict create]
+  if {![file exists $file]} {
+    return $nets
+  }
+  set f [open $file]
+  foreach name [split [read $f] "\n"] {
+    if {$name eq ""} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      close $f
+      utl::error FLW 958 "$file names net $name, which the database does not hold."
+    }
+    dict set nets $name $net
+  }
+  close $f
+  return $nets
+}
+
+# ----------------------------------------------------------------------------
 # The late end of the cclk tree
 # ----------------------------------------------------------------------------
 

@@ -52,9 +52,18 @@ unset_case_analysis [get_ports scan_en]
 
 # Placement estimate first (the model for changed nets), then the finish
 # stage's extraction over it for every net as routed.
+# The extraction is read into each corner on its own. Read once, with no
+# corner named, one annotation served both, and the fast corner took the
+# network as the slow corner had reduced it with its own pin loads: on run
+# R12's final database u_xts/net15589 (a BUFx10 to 66 AO21 pins) read
+# 14.4 fF of wire at the fast corner against 22.5 fF extracted, and its
+# pins 288 ps of slew, while sign-off's fast view read 327.9 ps, over the
+# 320-ps limit, at 14 of them.
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
 
 set report $::env(REPORTS_DIR)/6_3_final_eco.rpt
 sta::redirect_file_begin $report
@@ -84,7 +93,9 @@ source $::env(RKB_FLOW)/eco_procs.tcl
 # from its estimate (runs/e1_final_eco_trials.rst), and are not made.
 if {[rkb_resize_late_clock_buffers 10.0] > 0} {
   estimate_parasitics -placement
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -156,7 +167,12 @@ if {$removed > 0} {
 # Signal nets with pins but no wires, left so by an earlier step
 set unwired [rkb_unwired_nets $block]
 utl::info FLW 988 "[llength $unwired] signal nets without wires before the route."
-if {([llength $changed] == 0 && [llength $unwired] == 0) || [info exists ::env(RKB_ECO_DRY)]} {
+# Nets that the router's checker named after the last round
+# (flow/final_check_run.tcl): they are routed again in this round.
+set marked [rkb_read_net_names $block $::env(RESULTS_DIR)/6_3_final_eco.markers]
+utl::info FLW 947 "[dict size $marked] nets named by the last round's check: [dict keys $marked]"
+if {([llength $changed] == 0 && [llength $unwired] == 0 && [dict size $marked] == 0) ||
+    [info exists ::env(RKB_ECO_DRY)]} {
   global_route -end_incremental
   return
 }
@@ -183,6 +199,11 @@ foreach inst $changed {
       dict set touched [$net getName] $net
     }
   }
+}
+# The nets that the last check named lose their wires as well and are
+# routed again, on the guides that they keep from their last global route.
+dict for {name net} $marked {
+  dict set touched $name $net
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
@@ -212,16 +233,13 @@ global_route -end_incremental
 # cclk_trunk_0_net open with two M6 minimum-area markers, and round 2
 # stopped on DRT-1231 at the SE pin of a log-unit flop 20 um from every
 # change.
-set held_nets [rkb_hold_wires $block $touched]
-detailed_route -output_drc $::env(REPORTS_DIR)/6_3_final_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-rkb_release_wires $held_nets
-
+#
 # No signal net may be left without wires, and each routed net must reach
-# all its pins: the router reports no violation for a net that it did not
-# route, nor for one that it left open.
-rkb_require_wired $block
-rkb_require_connected [dict values $touched]
+# all its pins (flow/eco_procs.tcl, rkb_route_held). The router's checker
+# then runs on the routed nets in a process of its own
+# (flow/final_check_run.tcl): run R12's round 1 ended at 0 violations and
+# left four shorts against held wires.
+rkb_route_held $block $touched $::env(REPORTS_DIR)/6_3_final_eco
 
 filler_placement $::env(FILL_CELLS)
 # New cells and fillers join the supply nets by the grid's rules: in the

@@ -15,6 +15,15 @@ if {[info exists ::env(RKB_ECO_DRY)]} {
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_final.odb
+# The nets that this round routed, for the router's checker
+# (flow/final_check_run.tcl)
+set routed_file [open $::env(RESULTS_DIR)/6_3_final_eco.routed w]
+if {[info exists touched]} {
+  foreach name [dict keys $touched] {
+    puts $routed_file $name
+  }
+}
+close $routed_file
 write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
 
@@ -22,7 +31,10 @@ write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_ma
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_final.spef
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# into each corner on its own (flow/final_eco.tcl)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
 sta::redirect_file_append_begin $::env(REPORTS_DIR)/6_3_final_eco.rpt
 rkb_eco_slack "after the final ECO's route (extracted)"
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end -digits 1

@@ -7,5 +7,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# The extraction into each corner on its own (see flow/final_eco.tcl): read
+# once for both, the fast corner took wire loads reduced with the slow
+# corner's pin loads, lower than extracted.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
 source $::env(RKB_FLOW)/final_swap.tcl

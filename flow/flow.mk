@@ -54,19 +54,26 @@ route: grt
 # signoff, each pass changing the database under the checks before it).
 RKB_SWAPPED = $(RKB_RESULTS)/6_final.swapped
 # Rounds of the final ECO at most, each on the last one's routed database
-RKB_FINAL_ECO_ROUNDS ?= 3
+RKB_FINAL_ECO_ROUNDS ?= 4
 
 finish: route
 	$(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) finish
 	if [ ! -e $(RKB_SWAPPED) ] || [ $(RKB_RESULTS)/6_final.odb -nt $(RKB_SWAPPED) ]; then \
 	  $(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) run RUN_LOG_NAME_STEM=6_2_swap \
 	    RUN_SCRIPT=$(RKB_ROOT)/flow/final_swap_run.tcl && \
+	  rm -f $(RKB_RESULTS)/6_3_final_eco.markers $(RKB_RESULTS)/6_3_final_eco.routed && \
 	  for round in $$(seq 1 $(RKB_FINAL_ECO_ROUNDS)); do \
 	    $(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) run RUN_LOG_NAME_STEM=6_3_final_eco_$$round \
 	      RUN_SCRIPT=$(RKB_ROOT)/flow/final_eco_run.tcl || exit 1; \
+	    $(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) run RUN_LOG_NAME_STEM=6_3_final_check_$$round \
+	      RUN_SCRIPT=$(RKB_ROOT)/flow/final_check_run.tcl || exit 1; \
 	    cat $(RKB_RESULTS)/6_3_final_eco.status; \
 	    if grep -q '^met' $(RKB_RESULTS)/6_3_final_eco.status; then break; fi; \
 	  done && \
+	  if [ -s $(RKB_RESULTS)/6_3_final_eco.markers ]; then \
+	    echo "Markers of the router's checker left after the last round: $(RKB_RESULTS)/6_3_final_eco.markers"; \
+	    exit 1; \
+	  fi && \
 	  $(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) do-gds && \
 	  touch $(RKB_SWAPPED); \
 	else \
