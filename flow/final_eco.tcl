@@ -200,15 +200,24 @@ foreach inst $changed {
     }
   }
 }
-# The nets that the last check named lose their wires as well and are
-# routed again, on the guides that they keep from their last global route.
+# Of the nets that the last check named, those that the last round routed
+# lose their wires as well and are routed again; the others, held through
+# the last round's route, keep their wires but are not held now, so that
+# the router loads them as routed wires beside the new route (and may move
+# them), and they join the routed nets' checks.
+set last_routed [rkb_read_net_names $block $::env(RESULTS_DIR)/6_3_final_eco.routed]
 dict for {name net} $marked {
-  dict set touched $name $net
+  if {[dict exists $last_routed $name]} {
+    dict set touched $name $net
+  }
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+}
+dict for {name net} $marked {
+  dict set touched $name $net
 }
 # An unwired net that no change touched cannot be routed here: on run R9's
 # database the incremental global route gave no guide to 14 such nets,
