@@ -149,3 +149,62 @@ and rtl had passed on its own (7 of 7 items). Not reported by then:
 clocks, constrained, exceptions, sdc, routing, goals, and the verdict. The run
 was left going; it was stopped before its end, and its remaining figures are
 not in this record.
+
+6. Causes Read After the Run
+============================
+
+Read on R12's databases, kept in its build folder, in the session after
+the run.
+
+**The four lvs shorts** were made by the final ECO's first round. The
+router's checker (``drt::check_drc``), run in a fresh process on whole
+databases with every wire ROUTED, gave:
+
+==========================  =====================================================
+Database                    Markers of the router's checker
+==========================  =====================================================
+after the fill stage        whole die: 720; 598 within one net (end of line,
+                            spacing, width), 117 between two nets, 5 between a
+                            net and a cell; no short
+after round 1               boxes around the four pairs only: 8 Short and 2 Cut
+                            Short markers between the 4 pairs of nets
+after round 2 (final)       whole die: 730, the same 720 types and counts and
+                            the 10 short markers
+==========================  =====================================================
+
+The 10 new markers are the four pairs of sign-off's lvs check. In each
+pair one net was routed by round 1 and the other was held: the new
+BUFx6f rebuffer27705 drives u_xts/net27704, whose M2 wire runs on the
+track of held net u_ctr/_00017_ from x = 84.060 um, sharing its V2 at
+(84.06, 145.75); u_hold/net27702 (from the new wire27703) has a pin patch
+on the M2 of held u_xts/_00185_; net27707 (hold27708) lies on the M2 and
+V2 of held gh_hf_data[125]; and u_ctr/net18369 (place18370, resized from
+BUFx5 to BUFx6f) touches the M2 of the held clock net
+u_ctr/g_window[10].u_gate.u_icg_leaf_3_net. The round's router ended at
+0 violations (412 after its first iteration). Run in the same process
+after it has loaded a design, the checker does not load the database
+again: with a net's wires copied onto its neighbour's after a first
+check, a second check found no marker, while a fresh process found 14
+short markers on the same change (tests/cases/markers_bad.tcl). So the
+final ECO's shorts were visible only to a checker loaded afresh. The
+markers inside one net were left as they are: sign-off's drc check passes
+on this layout.
+
+**The 14 FF slew pins** are all A1 inputs of AO21 cells on one net,
+u_xts/net15589 (BUFx10 place15590 driving 66 pins). With the flow's own
+final extraction, read into a single FF corner, the worst pin reads
+327.9 ps, as in sign-off's FF view. With the flow's two corners and the
+extraction read once with no corner named, as the swap step and the
+final ECO read it, the fast corner took the network as reduced with the
+slow corner's pin loads: 14.4 to 15.1 fF of wire against 22.5 fF
+extracted, and 288.3 ps at the same pin, under the limit with the
+repair's 10% margin. Read with ``read_spef -corner`` into each corner,
+the fast corner reads 22.5 fF and 327.9 ps, and all 14 pins appear over
+the limit.
+
+Both were changed in the flow (commits 9599530 and 852a6e6): the
+router's checker runs after each final-ECO round in a process of its own
+(flow/final_check_run.tcl) on boxes around the nets that the round
+routed, the next round routes again the nets that its markers between
+two objects name, and markers left after the last round stop the flow;
+the swap step and the final ECO read the extraction into each corner.
