@@ -8,6 +8,45 @@
 # input appended to its own; the check must then report a Short or Cut
 # Short marker that names both nets, where it named none before. The
 # database on disk stays as it is.
+#
+# The checker keeps the design that it first loaded in a process, so the
+# check before the change and the check after it each run in a process of
+# their own (MARKERS_MODE clean and bad): run in one process, as in this
+# test's first version, the second check found nothing, and make signoff's
+# check-bad on run R13 failed on that.
+
+if {![info exists env(MARKERS_MODE)]} {
+  set found [dict create]
+  foreach mode {clean bad} {
+    if {[catch {exec env MARKERS_MODE=$mode openroad -exit -no_init -threads 4 [info script] 2>@1} out]} {
+      puts $out
+      puts "MARKERS BAD FAIL: the $mode run of the check did not end cleanly"
+      exit 1
+    }
+    if {![regexp -line {^MARKERS RESULT (\S+) (\S+) (\S+) (\d+)$} $out -> m a b n] || $m ne $mode} {
+      puts $out
+      puts "MARKERS BAD FAIL: the $mode run gave no result line"
+      exit 1
+    }
+    dict set found $mode [list $a $b $n]
+  }
+  lassign [dict get $found clean] a b before
+  lassign [dict get $found bad] a2 b2 after
+  if {$a ne $a2 || $b ne $b2} {
+    puts "MARKERS BAD FAIL: the two runs chose different nets ($a $b, $a2 $b2)"
+    exit 1
+  }
+  if {$before > 0} {
+    puts "MARKERS BAD FAIL: $a and $b already short in the final database"
+    exit 1
+  }
+  if {$after == 0} {
+    puts "MARKERS BAD FAIL: the check found no short between $a and $b with the wires of $b copied onto $a"
+    exit 1
+  }
+  puts "MARKERS BAD PASS: the check found $after short markers between $a and $b, and none before"
+  exit 0
+}
 
 set odb [expr {[info exists env(RKB_ODB)] ? $env(RKB_ODB) : "build/rkb/results/asap7/sepiolite_rkb/base/6_final.odb"}]
 if {![file exists $odb]} {
@@ -62,15 +101,8 @@ set a [$victim getName]
 set b [$other getName]
 set nets [dict create $a $victim]
 
-set before [shorts_between [rkb_routed_markers $nets /tmp/markers_bad_before] $a $b]
-if {$before > 0} {
-  puts "MARKERS BAD FAIL: $a and $b already short in the final database"
-  exit 1
+if {$env(MARKERS_MODE) eq "bad"} {
+  [$victim getWire] append [$other getWire]
 }
-[$victim getWire] append [$other getWire]
-set after [shorts_between [rkb_routed_markers $nets /tmp/markers_bad_after] $a $b]
-if {$after == 0} {
-  puts "MARKERS BAD FAIL: the check found no short between $a and $b with the wires of $b copied onto $a"
-  exit 1
-}
-puts "MARKERS BAD PASS: the check found $after short markers between $a and $b"
+set n [shorts_between [rkb_routed_markers $nets /tmp/markers_bad_$env(MARKERS_MODE)] $a $b]
+puts "MARKERS RESULT $env(MARKERS_MODE) $a $b $n"
