@@ -63,6 +63,16 @@ R12  b142754           release run (659b59b)  +5.2 (flow)   0.0           +5.1 (
                        to the final ECO's                                                                     1)
                        second round (met);
                        sign-off partly run
+R13  b142754           release run (852a6e6)  +5.0 (flow)   0.0           +7.5 (flow)    0            0       17,986 (final)  r13_release.rst
+                       to the final ECO's
+                       second round (met, no
+                       marker); sign-off
+                       partly run
+E3   b142754           finish stage and       -8.4          --            +6.1           --           1       --              e3_final_eco_check.rst
+                       final ECO of 9599530
+                       on R12's build,
+                       stopped at round 2's
+                       route
 E1   b142754           final ECO round 2 on   +5.8          0.0           +5.0           --           0       --              e1_final_eco_trials.rst
                        R11's round-1 layout,
                        nets held (d26d658)
@@ -128,3 +138,12 @@ build folder. Its setup and hold figures are the flow's own on the final
 ECO's last round (round 2, on the flow's extraction), its cell area the
 cell check's on round 1's layout; its sign-off had not ended when the row
 was written (the record says which checks had reported).
+
+Run R13 is make signoff on a clean clone of commit 852a6e6 with an empty
+build folder. Its setup and hold figures are the flow's own on the final
+ECO's round 2 (the same as round 1's), its cell area the cell check's on
+the final layout, DRC the final ECO's last route; its sign-off had not
+ended when the row was written. Trial E3 is the finish stage and the
+final ECO of commit 9599530 run in R12's build; its figures are round
+1's, on the flow's extraction after the route, and its DRC the one
+violation that round 1's router reported.

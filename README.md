@@ -11,7 +11,7 @@ block with 19 SRAM macros and three AES round engines (ENGINES = 3) at
 1.125 GHz, built from SystemVerilog with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Layout after the final ECO's first round, run R12 (make signoff of commit 659b59b; fill and decap cells cover the core)](runs/r12_final.png)
+![Final layout of run R13 (make signoff of commit 852a6e6, after the final ECO's second round; fill and decap cells cover the core)](runs/r13_final.png)
 
 The specification is doc/plan.rst (design, floorplan, clocking, size) and
 doc/interface.rst (ports, formats, registers, resets). doc/design_review.rst
@@ -43,47 +43,54 @@ runs, coverage 100% of lines and 99.86% of branches, mutants caught), the
 constraints of both modes, the flow through placement, and the clock-domain
 crossings.
 
-The last release run is run R12 (record in runs/r12_release.rst): `make
-signoff` on a clean clone of commit 659b59b with an empty build folder,
-started at 00:19. Its flow ran without a stop from synthesis through the
-route stage (1 h 23 min, 0 router violations), the finish stage and the
-flavour swaps (setup -35.4 to +1.3 ps), and the final ECO's first round
-ended at 03:17 with hold +5.1 ps, no slew pin and setup -0.8 ps at one
-endpoint on the flow's extraction; its second round (1 cell, 2 nets)
-**met** at 03:54: setup +5.2 ps, hold +5.1 ps, no slew pin, 3 h 35 min
-after the start. That is
-the first run in which the final ECO's detailed route held every
-untouched net (trials E1 and E2, runs/e1_final_eco_trials.rst, on copies
-of run R11's database: the fault that left a clock trunk net open in R11
-and the DRT-1231 stop of its second round are gone) and checked that
-each routed net reaches all its pins. **R12 has no sign-off verdict in
-this commit**: make signoff's whole sign-off began at about 03:55 and had
-reported 19 checks when this commit was made. **slack passes** (setup and
-hold, both modes, every corner) and parasitics passes; **lvs fails on 4
-shorts** (u_ctr/_00017_ to u_xts/net27704 and three more; the router
-reported none, and the step that made them was not read); electrical
-stays open under its row with 14 pins over 320 ps at FF (worst 327.9
-ps); size, structure, design, bench, equiv, coverage, grid, crossings,
-power, placement, gatesim, ir, mutants, macros and corners pass; by
-04:33 drc and rtl (in the whole run and alone) passed too; clocks,
-routing and four more had not reported.
+The last release run is run R13 (record in runs/r13_release.rst): `make
+signoff` on a clean clone of commit 852a6e6 with an empty build folder,
+started at 05:32. Its flow ran without a stop: route stage 1 h 30 min
+(0 router violations, every routed and trunk net connected), 139 flavour
+swaps (setup -43.7 to +5.0 ps), and the final ECO's round 1 **met**
+(setup +5.0 ps, hold +7.5 ps, no slew pin at either corner), after which
+the router's checker, run in a process of its own, found one short
+between a new net and a held clock net; round 2 routed those two nets
+again, met with the same figures and left no marker. The flow ended at
+09:44, 4 h 12 min after the start. Two causes found on run R12's
+databases are fixed in that commit (runs/r12_release.rst, section 6):
+R12's four lvs shorts were made by its final ECO's route beside held
+nets and were visible only to the router's checker loaded afresh, and
+its 14 FF slew pins were hidden from the flow by one extraction read
+for both corners.
 
-The project's checks on R12's final layout (make signoff's own run; the
-same figures on round 1's layout by hand): the clock check **passes** at
-SS (latest 326.8 ps, skew 61.5 ps) and at FF (228.5 / 48.4 ps), every
-macro within the schedule's band; the cell check passes (hold buffers
-3.3%, needed 0.3% at SS and 1.2% at FF; SLVT 12.4%; utilization 54.7%);
-scan shift and the four-state reset simulation pass; every bad-input
-case fails its check.
+**R13's sign-off had not ended when this commit was made** (make
+signoff's whole run began at about 09:48; rtl, routing and the rest had
+not reported in it by 10:20, and there is no verdict). Reported by then:
+**lvs passes** (R12: 4 shorts), **slack passes** (36 of 36 items: setup
+and hold, both modes, every corner), parasitics passes, and
+**electrical passes every limit** (largest slew 318.7 ps at SS and 318.0
+ps at FF against 320 ps) but fails on one item: the pending row for
+electrical covers nothing any more and must be removed. This commit
+removes it; the run read the row as it was in 852a6e6. size, structure,
+design, bench, placement, equiv, coverage, grid, corners, crossings,
+power, gatesim, mutants and **drc** pass.
 
-The last whole sign-off is run R11's (commit e9bcca9 up to the final
-ECO's first round, run again from f01d5b7): **SIGNOFF FAIL**, 22 checks
-pass; failed: routing, lvs, parasitics (one clock trunk net left open by
-the final ECO's route, the fault that the held nets remove), slack (hold
--2.6 ps at FF on log-unit scan links; setup +4.3 ps passes); open:
-electrical (1 pin over 320 ps at FF, wire18993/A, 324.5 ps). rtl passes
-in the whole run and on its own. R11's clock check failed (360.2 ps,
-skew 95.9 ps at SS).
+The project's checks on R13's final layout (make signoff's own run): the
+clock check **passes** at SS (latest 319.3 ps, skew 50.7 ps) and at FF
+(219.7 / 39.5 ps), every macro within the schedule's band; the cell
+check passes (hold buffers 3.2%, needed 0.2% at SS and 1.1% at FF; SLVT
+12.5%; utilization 54.8%); scan shift passes; the cells, clock, unwired
+and open bad cases fail their checks as they should. **The markers bad
+case failed** in that run, through a fault of the test itself (its two
+checks ran in one process, where the router's checker keeps the design
+that it first loaded); the test now runs each check in a process of its
+own, and on R13's final database it passes (24 short markers after the
+change, none before). The four-state reset simulation passes, and the
+scan and four-state bad cases fail their checks as they should. The rtl
+check run on its own passes (7 of 7 items).
+
+The last whole sign-off with a verdict is run R11's (commit e9bcca9 up
+to the final ECO's first round, run again from f01d5b7): **SIGNOFF
+FAIL**, 22 checks pass; failed: routing, lvs, parasitics, slack; open:
+electrical. Run R12 (commit 659b59b, runs/r12_release.rst) reached a
+met final ECO but its sign-off was stopped before its verdict, with lvs
+failing on 4 shorts.
 
 Earlier layouts: run R8 (release run of commit 1dbbd13, runs/r8_release.rst)
 ended in SIGNOFF FAIL with setup -47.6 ps; run R9 (runs/r9_final_eco.rst),
@@ -92,24 +99,24 @@ the final ECO run by hand on a copy of R8's database, passed slack (+0.7 /
 
 Open:
 
-* Sign-off of a clean release run: R12's sign-off had not ended when this
-  commit was made, and lvs fails on it with 4 shorts that no route
-  reported. make signoff needs about 4 h 30 min on this machine (flow 3
-  h 35 min with two final-ECO rounds, sign-off about 55 min), close to
-  six hours.
-* Electrical (pending row): 1 pin over the limit at FF on R11, 14 on
-  R12 (327.9 ps). The
-  flow's single extraction reads that pin 24 ps under sign-off's FF
-  view; splitting far loads at 92% of the limit (trial E2) made a new
-  port fault and was not kept.
+* The verdict of a clean release run: R13's sign-off had not ended at
+  this commit, and its electrical check fails on the pending row that
+  this commit removes, so a whole sign-off on a commit without the row
+  is still to be run. make signoff took 4 h 12 min to the end of the
+  flow in R13 (two final-ECO rounds) and its sign-off about 55 minutes
+  more, close to six hours.
 * The cclk tree's late end varies from run to run (R11: 360.2 ps, R12:
-  326.8 ps at SS): the clock-tree stage's estimate does not follow the
-  routed trunk on every branch. A late-end trim in the final ECO (trial
-  E2) passed the clock check on R11's layout but needs a further round
-  for setup and hold, and is not in the flow.
+  326.8 ps, R13: 319.3 ps at SS).
 * Release 1.0 is not made: the design is not signed off.
 
-Weaknesses known and not yet removed: the route stage's ECO
+Weaknesses known and not yet removed: the final ECO's detailed route,
+with every untouched net held as FIXED, can leave shorts against held
+wires that its router does not report (R12: four, R13: one); the
+router's checker after each round finds them and the next round routes
+them again, at about 45 minutes a round. The route stage's ECO still
+reads its extraction once for both corners, so its fast-corner repairs
+see too little wire load (the final ECO's own repairs read each corner).
+The route stage's ECO
 (flow/route_post.tcl) makes its net repairs after its timing repairs in
 the same order as the final ECO did, without setting the placement source
 again; it did not fail in R10, R11 or R12, but the same fault can stop
@@ -123,12 +130,11 @@ the checkout path is recorded in the floorplan database. The flow's
 stages are redone by date (the flow's own makefile), not by content.
 
 The table gives each target of the specification against the latest figure,
-with the run and commit that produced it. Run R11's figures are from commit
-e9bcca9 up to the final ECO's first round (run again from f01d5b7 with the
-same result), on the machine's sign-off and the project's checks; run
-R12's from commit 659b59b, on the project's checks on its first-round
-layout (no sign-off figure yet); run R9's from R8's layout (commit
-1dbbd13) with the final ECO of commit d8f86f9.
+with the run and commit that produced it. Run R13's figures are from
+commit 852a6e6 (make signoff of a clean clone; sign-off partly reported),
+run R12's from 659b59b, run R11's from e9bcca9 up to the final ECO's
+first round (run again from f01d5b7); rows that name only R11 were not
+read again on R12 or R13.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -137,26 +143,26 @@ layout (no sign-off figure yet); run R9's from R8's layout (commit
 | Discarded lines on the east port | none | 0 of 80 lines of 20 discarded TLPs | bench test=workload, b142754 |
 | Key-store port waits | 0 | 0 | bench test=workload, 08d0f3a |
 | cclk setup at SS, placed | within 5% (-44 ps) before the tree | -47.9 ps (open, 3.9 ps over); R8: -46.5 | run R11 placement |
-| Setup at SS, routed, both modes | 0 ps | R12: signoff slack passes (figure in build only, not read into this table); R11: +4.3 ps at SS (pass; one clock trunk net open, see above); R9: +0.7 ps | runs R12 and R11 |
-| Hold at SS / TT / FF, routed, func and shift | 0 ps | R12: signoff slack passes (36 of 36 items); R11: -2.6 ps at FF in both modes, 16 endpoints (fail); R9: +6.5 ps at FF (pass) | runs R12 and R11 |
-| cclk insertion / skew at SS | 350 ps / 80 ps | R12 (first round): 326.8 / 61.5 ps, FF 228.5 / 48.4 ps (pass); R11: 360.2 / 95.9 ps (fail), FF 261.8 / 84.6 ps; R9: 342.0 / 79.3 ps (pass) | runs R12 and R11, scripts/check_clock.tcl |
+| Setup at SS, routed, both modes | 0 ps | R13: signoff slack passes (36 of 36 items); flow +5.0 ps; R11: +4.3 ps at SS | runs R13 and R11 |
+| Hold at SS / TT / FF, routed, func and shift | 0 ps | R13: signoff slack passes (36 of 36 items); flow +7.5 ps at FF; R12: pass; R11: -2.6 ps at FF (fail) | runs R13, R12 and R11 |
+| cclk insertion / skew at SS | 350 ps / 80 ps | R13: 319.3 / 50.7 ps, FF 219.7 / 39.5 ps (pass); R12: 326.8 / 61.5 ps (pass); R11: 360.2 / 95.9 ps (fail) | runs R13, R12 and R11, scripts/check_clock.tcl |
 | Mesh port skew | 44.4 ps | 19.2 ps at SS, 16.3 at TT, 14.3 at FF (338 port registers) | run R11, signoff clocks |
 | Clock-pin edge at TT | 60 ps | 48.1 ps | run R11, signoff clocks |
 | Deliberate offsets | within 120 ps | none; every macro pin within the schedule's 40-ps band at SS and FF | run R11, scripts/check_clock.tcl |
-| Hold buffers | 10% of std-cell area | R12 (first round): 3.3% in all (8,179); needed 0.3% at SS, 1.2% at FF; R11: 3.5%, 0.5% / 1.4% | runs R12 and R11, scripts/check_cells.tcl |
-| SLVT share | 32% of cells | R12 (first round): 12.4% (15,691 of 126,146); R11: 12.6% | runs R12 and R11, scripts/check_cells.tcl |
+| Hold buffers | 10% of std-cell area | R13: 3.2% in all (7,846); needed 0.2% at SS, 1.1% at FF; R12: 3.3%, 0.3% / 1.2% | runs R13 and R12, scripts/check_cells.tcl |
+| SLVT share | 32% of cells | R13: 12.5% (15,789 of 126,128); R12: 12.4% | runs R13 and R12, scripts/check_cells.tcl |
 | Outline | 1.6:1 at 52%, at most 74,010 um2 | 1.600:1, 73,164 um2 | doc/plan.rst 11.1 |
-| Utilization, final | -- | 54.7% with macros | run R11, scripts/check_cells.tcl |
+| Utilization, final | -- | 54.8% with macros | run R13, scripts/check_cells.tcl |
 | Signal layers | M1 to M7, M8/M9 power | routed on M2 to M7, 0 router violations; signoff drc passes (154 of 770 windows, and on two more draws, seeds 2 and 3); signoff routing fails: cclk_trunk_0_net open and 2 M6 minimum-area markers on it (R9: 14 open nets, 3 M6 spacing markers; R8: pass) | run R11 |
 | RTL proof | every register | passes in the whole run and alone (7 of 7 items), not as a full proof: 17 of 62,122 compare points (u_ghash.z bits) rest on 20,000 random cycles; on R8's netlist it failed in every whole run and passed alone | runs R11 and R9, signoff rtl |
-| Edge faults (electrical) | 320 ps | none at SS or TT; 1 pin over at FF (324.5 ps) (open, pending row; R9: 6 at FF; R8: 81 at SS, 56 at TT, 90 at FF) | run R11, signoff electrical |
+| Edge faults (electrical) | 320 ps | R13: none at any corner (largest 318.7 ps at SS, 318.0 ps at FF); the check failed only on its pending row, now removed; R12: 14 pins at FF; R11: 1 | runs R13, R12 and R11, signoff electrical |
 | Static IR drop | 3% per rail | 1.23% on VDD (8.6 mV), 1.20% on VSS (8.4 mV), static, SRAM power estimated | run R11, signoff ir |
 | Power | -- | 143.7 mW (TT, SRAM power estimated) | run R11, signoff power |
-| Detailed routing memory | below the machine's 47 GB | 26.2 GB peak on 12 threads in the route stage (run R12); final ECO 28.1 to 28.5 GB with every untouched net held (trials E1, E2); R11: 26.4 / 26.0 GB | runs R12, R11, trials E1 and E2 |
+| Detailed routing memory | below the machine's 47 GB | route stage 22.9 and 26.5 GB, final ECO 28.4 GB, on 12 threads (run R13); R12: 26.2 GB | runs R13 and R12 |
 | Cell count | about 50,000 (estimate) | 114,384 synthesized cells (about 105,420 logic cells); 126,694 in the final layout without physical cells | run R11, signoff size and scripts/check_cells.tcl |
 | Coverage | 90% lines and branches | 100% / 99.86% | signoff coverage, run R11 |
 | Mutants | 85% / 70% | 29 of 30, 19 of 20 | signoff mutants, run R11 |
-| CI time | about 20 minutes | 18 and 21 minutes alone; 20 and 25 beside ECO runs, 21 beside two drc runs, 26 beside release run R12 | clean clones of e9bcca9, 0444561, d2d865d, d8f86f9, 2ece9a1 and 659b59b |
+| CI time | about 20 minutes | 18 and 21 minutes alone; 20 and 25 beside ECO runs, 26 beside release run R12, 28 beside release run R13's route stage | clean clones of e9bcca9, 0444561, d2d865d, d8f86f9, 659b59b and 852a6e6 |
 
 ## Test
 
