@@ -121,3 +121,9 @@ make signoff's whole run (``signoff run signoff/rkb.toml -j 10 --record
 The rtl check run on its own beside the whole run passed (7 of 7 items,
 866 s). Not reported in the whole run by 10:20: rtl, routing, clocks,
 sdc, constrained, exceptions, goals and the rest, and the verdict.
+
+The whole run ended at 10:46: **SIGNOFF FAIL**, 25 checks pass (rtl,
+clocks, sdc, constrained, exceptions, macros, ir and goals among the
+later ones); failed: routing (4 M6 Metal_Spacing faults between
+cclk_half_0_net or cclk_trunk_4_net and u_xts/_02084_ near (168, 173)
+um; the cause was not read) and electrical (the pending row only).

@@ -59,9 +59,12 @@ nets and were visible only to the router's checker loaded afresh, and
 its 14 FF slew pins were hidden from the flow by one extraction read
 for both corners.
 
-**R13's sign-off had not ended when this commit was made** (make
-signoff's whole run began at about 09:48; rtl, routing and the rest had
-not reported in it by 10:20, and there is no verdict). Reported by then:
+**R13's sign-off: SIGNOFF FAIL**, 25 checks pass; failed: **routing**
+(4 M6 spacing faults between cclk trunk nets, cclk_half_0_net and
+cclk_trunk_4_net, and u_xts/_02084_ near (168, 173) um, a net with a
+non-default rule held to the LEF's spacing) and electrical (its pending
+row only, see below); the verdict came at 10:46, after the rest of this
+section was written. Reported before it:
 **lvs passes** (R12: 4 shorts), **slack passes** (36 of 36 items: setup
 and hold, both modes, every corner), parasitics passes, and
 **electrical passes every limit** (largest slew 318.7 ps at SS and 318.0
@@ -99,10 +102,9 @@ the final ECO run by hand on a copy of R8's database, passed slack (+0.7 /
 
 Open:
 
-* The verdict of a clean release run: R13's sign-off had not ended at
-  this commit, and its electrical check fails on the pending row that
-  this commit removes, so a whole sign-off on a commit without the row
-  is still to be run. make signoff took 4 h 12 min to the end of the
+* Routing: 4 M6 spacing faults at the cclk trunk beside u_xts/_02084_
+  in R13 (cause not read); a whole sign-off on a commit without the
+  pending row is still to be run. make signoff took 4 h 12 min to the end of the
   flow in R13 (two final-ECO rounds) and its sign-off about 55 minutes
   more, close to six hours.
 * The cclk tree's late end varies from run to run (R11: 360.2 ps, R12:
