@@ -676,10 +676,185 @@ proc rkb_markers_on {markers nets} {
   return $on
 }
 
+# ----------------------------------------------------------------------------
+# Wide wires of the trunk rule as the router's checker must see them
+# ----------------------------------------------------------------------------
+# Run R13's final ECO round 1 routed u_xts/_02084_ on M6 for 17 um at
+# 0.032 um from the 0.16-um wire of cclk_trunk_4_net, held FIXED, where the
+# layer's spacing table asks 0.072 um for a wire wider than 0.033 um.
+# Sign-off's routing check found four such markers; the router reported
+# none, and its checker, run afresh on that database (every wire as the
+# database holds it, the nets' rule kept or cleared), found none in a box
+# around them either. The same wires read back with each wide segment also
+# drawn as a patch of its full width gave those markers. So before the
+# final ECO's route and before its check, every wire segment of a net with
+# a non-default rule that is wider than its layer's width is drawn once
+# more as a patch of the same extent: the metal does not change, and the
+# router and its checker then hold the neighbours to the spacing table.
+
+# Nets with a non-default rule and wires
+proc rkb_ndr_nets {block} {
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
+# The segments of a net's wire that are wider than their layer's width,
+# each as {layer x y xl yl xh yh}: the segment's first point and its extent;
+# and the patches that the wire holds already, as {layer xl yl xh yh}.
+proc rkb_wide_segments {net} {
+  set wire [$net getWire]
+  set dec [odb::dbWireDecoder]
+  $dec begin $wire
+  set points [dict create]
+  set segments {}
+  set patches {}
+  set layer ""
+  set width 0
+  set last {}
+  while {1} {
+    set op [$dec next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} break
+    set jid [$dec getJunctionId]
+    switch $op {
+      0 - 2 - 3 {
+        set layer [$dec getLayer]
+        set width [$layer getWidth]
+        set last {}
+      }
+      1 {
+        set layer [$dec getLayer]
+        set width [$layer getWidth]
+        set last [dict get $points [$dec getJunctionValue]]
+      }
+      11 {
+        set width [[$dec getRule] getWidth]
+      }
+      4 - 5 {
+        if {$op == 4} {
+          lassign [$dec getPoint] x y
+          set ext [expr {$width / 2}]
+        } else {
+          lassign [$dec getPoint_ext] x y ext
+        }
+        dict set points $jid [list $x $y]
+        if {$last ne {} && $width > [$layer getWidth]} {
+          lassign $last x0 y0
+          set h [expr {$width / 2}]
+          lappend segments [list $layer $x0 $y0 \
+            [expr {min($x0, $x) - ($x0 == $x ? $h : $ext)}] [expr {min($y0, $y) - ($y0 == $y ? $h : $ext)}] \
+            [expr {max($x0, $x) + ($x0 == $x ? $h : $ext)}] [expr {max($y0, $y) + ($y0 == $y ? $h : $ext)}]]
+        }
+        set last [list $x $y]
+      }
+      6 - 7 {
+        dict set points $jid $last
+        set layer [$dec getLayer]
+        set width [$layer getWidth]
+      }
+      8 {
+        lassign $last x y
+        lappend patches [list [$layer getName] [expr {$x + [$wire getData $jid]}] [expr {$y + [$wire getData [expr {$jid + 1}]]}] \
+                           [expr {$x + [$wire getData [expr {$jid + 2}]]}] [expr {$y + [$wire getData [expr {$jid + 3}]]}]]
+      }
+    }
+  }
+  rename $dec ""
+  return [list $segments $patches]
+}
+
+# Draws each wide segment of the dict's nets once more as a patch, unless
+# the wire holds that patch already; returns the number drawn.
+proc rkb_patch_wide {nets} {
+  set drawn 0
+  dict for {name net} $nets {
+    lassign [rkb_wide_segments $net] segments patches
+    set have [dict create]
+    foreach p $patches {
+      dict set have $p 1
+    }
+    set todo {}
+    foreach seg $segments {
+      lassign $seg layer x y xl yl xh yh
+      set key [list [$layer getName] $xl $yl $xh $yh]
+      if {![dict exists $have $key]} {
+        dict set have $key 1
+        lappend todo $seg
+      }
+    }
+    if {$todo eq {}} {
+      continue
+    }
+    set enc [odb::dbWireEncoder]
+    $enc append [$net getWire]
+    foreach seg $todo {
+      lassign $seg layer x y xl yl xh yh
+      $enc newPath $layer ROUTED
+      $enc addPoint $x $y
+      $enc addRect [expr {$xl - $x}] [expr {$yl - $y}] [expr {$xh - $x}] [expr {$yh - $y}]
+      incr drawn
+    }
+    $enc end
+    rename $enc ""
+  }
+  utl::info FLW 944 "$drawn wide segments of [dict size $nets] nets with a non-default rule drawn as patches."
+  return $drawn
+}
+
+# Boxes (DBU) around the wide segments of the dict's nets, 'margin' wide
+proc rkb_wide_boxes {nets margin} {
+  set boxes {}
+  dict for {name net} $nets {
+    foreach seg [lindex [rkb_wide_segments $net] 0] {
+      lassign $seg layer x y xl yl xh yh
+      lappend boxes [list [expr {$xl - $margin}] [expr {$yl - $margin}] [expr {$xh + $margin}] [expr {$yh + $margin}]]
+    }
+  }
+  return $boxes
+}
+
+# Boxes that overlap are merged while the merged box's area is at most
+# 1.25 times the sum of the two boxes' areas.
+proc rkb_merge_boxes_tight {boxes} {
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set out {}
+    foreach b $boxes {
+      set joined 0
+      lassign $b x0 y0 x1 y1
+      for {set i 0} {$i < [llength $out]} {incr i} {
+        lassign [lindex $out $i] a0 b0 a1 b1
+        if {$x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1} {
+          set u [list [expr {min($a0, $x0)}] [expr {min($b0, $y0)}] [expr {max($a1, $x1)}] [expr {max($b1, $y1)}]]
+          set area_u [expr {double([lindex $u 2] - [lindex $u 0]) * ([lindex $u 3] - [lindex $u 1])}]
+          set area_ab [expr {double($a1 - $a0) * ($b1 - $b0) + double($x1 - $x0) * ($y1 - $y0)}]
+          if {$area_u <= 1.25 * $area_ab} {
+            lset out $i $u
+            set joined 1
+            set merged 1
+            break
+          }
+        }
+      }
+      if {!$joined} {
+        lappend out $b
+      }
+    }
+    set boxes $out
+  }
+  return $boxes
+}
+
 # The router's markers on boxes around the nets of the dict 'nets' (1 um
-# margin) between two objects, one of them a net of the dict; the others
-# found in the boxes are counted in the log.
-proc rkb_routed_markers {nets report} {
+# margin) and around the wide segments of the dict 'wide' (the nets with a
+# non-default rule), between two objects, one of them a net of either
+# dict; the others found in the boxes are counted in the log.
+proc rkb_routed_markers {nets report {wide {}}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set boxes {}
   dict for {name net} $nets {
@@ -688,7 +863,12 @@ proc rkb_routed_markers {nets report} {
       lappend boxes $box
     }
   }
-  set boxes [rkb_merge_boxes $boxes]
+  # The trunk's segments join, and merged as the others they would make one
+  # box of the whole die: the router's checker on the whole die took more
+  # than 24 GB on run R13's database. Two of their boxes are merged only
+  # where the merged box is not much larger than the two.
+  set boxes [concat [rkb_merge_boxes $boxes] [rkb_merge_boxes_tight [rkb_wide_boxes $wide $dbu]]]
+  set nets [dict merge $wide $nets]
   set all [rkb_check_boxes $boxes $report]
   set on [rkb_markers_on $all $nets]
   utl::info FLW 956 "The router's checker on [llength $boxes] boxes around [dict size $nets] routed nets: [llength $on] markers on those nets, [expr {[llength $all] - [llength $on]}] others."

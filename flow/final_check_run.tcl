@@ -22,12 +22,13 @@ if {![file exists $routed_file]} {
 }
 set routed [rkb_read_net_names $block $routed_file]
 set markers_file $::env(RESULTS_DIR)/6_3_final_eco.markers
-if {[dict size $routed] == 0} {
-  utl::info FLW 949 "The round routed no nets; nothing to check."
-  close [open $markers_file w]
-  exit
-}
-set markers [rkb_routed_markers $routed $::env(REPORTS_DIR)/6_3_final_eco_check]
+# The wide wires of the trunk rule, drawn also as patches of their full
+# width (flow/eco_procs.tcl, rkb_patch_wide) before the checker first loads
+# the design, and checked along their length whatever the round routed:
+# run R13's four spacing faults beside cclk_trunk_4_net were seen only so.
+set wide [rkb_ndr_nets $block]
+rkb_patch_wide $wide
+set markers [rkb_routed_markers $routed $::env(REPORTS_DIR)/6_3_final_eco_check $wide]
 set named [dict create]
 foreach marker $markers {
   foreach name [rkb_marker_nets $marker] {
@@ -56,5 +57,5 @@ if {[llength $markers] > 0} {
   close $f
   utl::warn FLW 949 "[llength $markers] markers of the router's checker on the routed nets; the next round routes [dict size $named] nets again."
 } else {
-  utl::info FLW 949 "No marker of the router's checker on the [dict size $routed] routed nets."
+  utl::info FLW 949 "No marker of the router's checker on the [dict size $routed] routed nets and the [dict size $wide] nets with a non-default rule."
 }

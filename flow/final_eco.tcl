@@ -216,8 +216,13 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# A net with a non-default rule (the cclk trunk) stays held, its wide
+# segments drawn also as patches (below), so that the router moves the
+# other net of its marker.
 dict for {name net} $marked {
-  dict set touched $name $net
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    dict set touched $name $net
+  }
 }
 # An unwired net that no change touched cannot be routed here: on run R9's
 # database the incremental global route gave no guide to 14 such nets,
@@ -248,6 +253,11 @@ global_route -end_incremental
 # then runs on the routed nets in a process of its own
 # (flow/final_check_run.tcl): run R12's round 1 ended at 0 violations and
 # left four shorts against held wires.
+# The trunk rule's wide wires drawn also as patches of their full width
+# (flow/eco_procs.tcl, rkb_patch_wide): held as the database draws them,
+# they let run R13's round 1 route u_xts/_02084_ at 0.032 um from
+# cclk_trunk_4_net's 0.16-um wire, against the spacing table's 0.072 um.
+rkb_patch_wide [rkb_ndr_nets $block]
 rkb_route_held $block $touched $::env(REPORTS_DIR)/6_3_final_eco
 
 filler_placement $::env(FILL_CELLS)

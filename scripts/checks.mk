@@ -27,7 +27,7 @@ check-clock: $(RKB_CHECK_DEPS)
 # Each test passes only when the check that it feeds fails.
 check-bad: $(RKB_CHECK_DEPS)
 	status=0; \
-	for test in cells_bad clock_bad unwired_bad open_bad markers_bad; do \
+	for test in cells_bad clock_bad unwired_bad open_bad markers_bad wide_bad; do \
 	  RKB_ODB=$(RKB_FINAL) $(RKB_OPENROAD) tests/cases/$$test.tcl || status=1; \
 	done; \
 	exit $$status
