@@ -127,3 +127,9 @@ clocks, sdc, constrained, exceptions, macros, ir and goals among the
 later ones); failed: routing (4 M6 Metal_Spacing faults between
 cclk_half_0_net or cclk_trunk_4_net and u_xts/_02084_ near (168, 173)
 um; the cause was not read) and electrical (the pending row only).
+
+The cause of the four routing faults was read afterwards in trial E4
+(runs/e4_wide_patches.rst): final-ECO round 1 routed u_xts/_02084_
+beside the held 0.16-um trunk wire at 0.032 um, a fault that the router
+and its checker do not see on the database as it encodes the trunk
+rule's wires.

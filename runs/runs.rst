@@ -66,13 +66,17 @@ R12  b142754           release run (659b59b)  +5.2 (flow)   0.0           +5.1 (
 R13  b142754           release run (852a6e6)  +5.0 (flow)   0.0           +7.5 (flow)    0            0       17,986 (final)  r13_release.rst
                        to the final ECO's
                        second round (met, no
-                       marker); sign-off
-                       partly run
+                       marker); SIGNOFF
+                       FAIL (routing)
 E3   b142754           finish stage and       -8.4          --            +6.1           --           1       --              e3_final_eco_check.rst
                        final ECO of 9599530
                        on R12's build,
                        stopped at round 2's
                        route
+E4   b142754           final ECO round 3 of   +5.0          0.0           +7.4           --           0       17,986 (final)  e4_wide_patches.rst
+                       ccb9645 on R13's
+                       build, GDS, whole
+                       sign-off
 E1   b142754           final ECO round 2 on   +5.8          0.0           +5.0           --           0       --              e1_final_eco_trials.rst
                        R11's round-1 layout,
                        nets held (d26d658)
@@ -142,8 +146,13 @@ was written (the record says which checks had reported).
 Run R13 is make signoff on a clean clone of commit 852a6e6 with an empty
 build folder. Its setup and hold figures are the flow's own on the final
 ECO's round 2 (the same as round 1's), its cell area the cell check's on
-the final layout, DRC the final ECO's last route; its sign-off had not
-ended when the row was written. Trial E3 is the finish stage and the
+the final layout, DRC the final ECO's last route. Its whole sign-off
+ended in SIGNOFF FAIL on routing (four M6 spacing faults that round 1
+made beside a trunk wire) and on electrical's pending row, which covered
+nothing. Trial E4 is one more final-ECO round of commit ccb9645 run in
+R13's build, with the check after it, the GDS and a whole sign-off; its
+figures are the round's own on the flow's extraction, its cell area the
+cell check's, DRC the round's route; not a clean run. Trial E3 is the finish stage and the
 final ECO of commit 9599530 run in R12's build; its figures are round
 1's, on the flow's extraction after the route, and its DRC the one
 violation that round 1's router reported.

@@ -61,10 +61,9 @@ for both corners.
 
 **R13's sign-off: SIGNOFF FAIL**, 25 checks pass; failed: **routing**
 (4 M6 spacing faults between cclk trunk nets, cclk_half_0_net and
-cclk_trunk_4_net, and u_xts/_02084_ near (168, 173) um, a net with a
-non-default rule held to the LEF's spacing) and electrical (its pending
-row only, see below); the verdict came at 10:46, after the rest of this
-section was written. Reported before it:
+cclk_trunk_4_net, and u_xts/_02084_ near (168, 173) um; cause and fix
+in trial E4 below) and electrical (its pending row only, see below).
+Reported before the verdict:
 **lvs passes** (R12: 4 shorts), **slack passes** (36 of 36 items: setup
 and hold, both modes, every corner), parasitics passes, and
 **electrical passes every limit** (largest slew 318.7 ps at SS and 318.0
@@ -73,6 +72,25 @@ electrical covers nothing any more and must be removed. This commit
 removes it; the run read the row as it was in 852a6e6. size, structure,
 design, bench, placement, equiv, coverage, grid, corners, crossings,
 power, gatesim, mutants and **drc** pass.
+
+**Trial E4** (record in runs/e4_wide_patches.rst) found the cause of
+R13's routing faults: R13's final-ECO round 1 routed u_xts/_02084_ on
+M6 at 0.032 um from a 0.16-um wire of cclk_trunk_4_net (the trunk rule),
+held as FIXED, where the layer's spacing table asks 0.072 um. The router
+reported no violation, and its checker sees none on the database as it
+is; it sees them when the wide segments are also drawn as patches of
+their full width. Commit ccb9645 draws those patches before each
+final-ECO round's route and before its check, which now runs along every
+wide segment each round. On R13's build, one more round of ccb9645
+(round 3) routed that net again (the router saw and cleared the 4
+violations), met (setup +5.0 ps, hold +7.4 ps, no slew pin), and its
+check left no marker. The whole sign-off of that layout ended in
+**SIGNOFF PASS** (28 checks pass; lock not applicable, as the build
+folder has no locked limits beside it): routing, lvs, slack (setup +5.0
+ps at SS, hold +3.5 ps at FF), electrical, clocks, drc, rtl, ir and the
+rest (runs/e4_signoff.txt). **This is not the release:** the layout is
+R13's clean run plus one round of a later commit run by hand in the same
+folder, not make signoff of a clean checkout.
 
 The project's checks on R13's final layout (make signoff's own run): the
 clock check **passes** at SS (latest 319.3 ps, skew 50.7 ps) and at FF
@@ -102,16 +120,23 @@ the final ECO run by hand on a copy of R8's database, passed slack (+0.7 /
 
 Open:
 
-* Routing: 4 M6 spacing faults at the cclk trunk beside u_xts/_02084_
-  in R13 (cause not read); a whole sign-off on a commit without the
-  pending row is still to be run. make signoff took 4 h 12 min to the end of the
-  flow in R13 (two final-ECO rounds) and its sign-off about 55 minutes
-  more, close to six hours.
+* The release run: make signoff of a clean checkout of ccb9645 or later
+  with an empty build folder. Its fix for R13's routing faults passed
+  sign-off only in trial E4 (not a clean run). make signoff took 4 h 12
+  min to the end of the flow in R13 (two final-ECO rounds) and its
+  sign-off about 58 minutes more; the new check adds about 5 minutes a
+  round.
 * The cclk tree's late end varies from run to run (R11: 360.2 ps, R12:
   326.8 ps, R13: 319.3 ps at SS).
 * Release 1.0 is not made: the design is not signed off.
 
-Weaknesses known and not yet removed: the final ECO's detailed route,
+Weaknesses known and not yet removed: the router and its checker do
+not hold a neighbour to the spacing table beside a wide wire of the
+trunk rule as the database encodes it (run R13, trial E4); the final
+ECO draws those wires also as patches before its route and its check,
+but the route stage's routes are not so drawn, and a fault that they
+make is found only by the check after the final ECO's first round.
+The final ECO's detailed route,
 with every untouched net held as FIXED, can leave shorts against held
 wires that its router does not report (R12: four, R13: one); the
 router's checker after each round finds them and the next round routes
@@ -132,8 +157,10 @@ the checkout path is recorded in the floorplan database. The flow's
 stages are redone by date (the flow's own makefile), not by content.
 
 The table gives each target of the specification against the latest figure,
-with the run and commit that produced it. Run R13's figures are from
-commit 852a6e6 (make signoff of a clean clone; sign-off partly reported),
+with the run and commit that produced it. Trial E4's figures are from
+R13's build (commit 852a6e6) with one more final-ECO round of commit
+ccb9645 and its whole sign-off (not a clean run). Run R13's figures are from
+commit 852a6e6 (make signoff of a clean clone; SIGNOFF FAIL on routing),
 run R12's from 659b59b, run R11's from e9bcca9 up to the final ECO's
 first round (run again from f01d5b7); rows that name only R11 were not
 read again on R12 or R13.
@@ -145,7 +172,7 @@ read again on R12 or R13.
 | Discarded lines on the east port | none | 0 of 80 lines of 20 discarded TLPs | bench test=workload, b142754 |
 | Key-store port waits | 0 | 0 | bench test=workload, 08d0f3a |
 | cclk setup at SS, placed | within 5% (-44 ps) before the tree | -47.9 ps (open, 3.9 ps over); R8: -46.5 | run R11 placement |
-| Setup at SS, routed, both modes | 0 ps | R13: signoff slack passes (36 of 36 items); flow +5.0 ps; R11: +4.3 ps at SS | runs R13 and R11 |
+| Setup at SS, routed, both modes | 0 ps | E4: signoff slack passes, +5.0 ps at SS; R13: passes (36 of 36 items); R11: +4.3 ps at SS | trial E4 (not clean), runs R13 and R11 |
 | Hold at SS / TT / FF, routed, func and shift | 0 ps | R13: signoff slack passes (36 of 36 items); flow +7.5 ps at FF; R12: pass; R11: -2.6 ps at FF (fail) | runs R13, R12 and R11 |
 | cclk insertion / skew at SS | 350 ps / 80 ps | R13: 319.3 / 50.7 ps, FF 219.7 / 39.5 ps (pass); R12: 326.8 / 61.5 ps (pass); R11: 360.2 / 95.9 ps (fail) | runs R13, R12 and R11, scripts/check_clock.tcl |
 | Mesh port skew | 44.4 ps | 19.2 ps at SS, 16.3 at TT, 14.3 at FF (338 port registers) | run R11, signoff clocks |
@@ -155,16 +182,16 @@ read again on R12 or R13.
 | SLVT share | 32% of cells | R13: 12.5% (15,789 of 126,128); R12: 12.4% | runs R13 and R12, scripts/check_cells.tcl |
 | Outline | 1.6:1 at 52%, at most 74,010 um2 | 1.600:1, 73,164 um2 | doc/plan.rst 11.1 |
 | Utilization, final | -- | 54.8% with macros | run R13, scripts/check_cells.tcl |
-| Signal layers | M1 to M7, M8/M9 power | routed on M2 to M7, 0 router violations; signoff drc passes (154 of 770 windows, and on two more draws, seeds 2 and 3); signoff routing fails: cclk_trunk_0_net open and 2 M6 minimum-area markers on it (R9: 14 open nets, 3 M6 spacing markers; R8: pass) | run R11 |
+| Signal layers | M1 to M7, M8/M9 power | E4: signoff routing passes (0 rule violations, shorts or opens), drc passes; R13: routing fails on 4 M6 spacing faults beside a trunk wire; R11: drc passes on seeds 1, 2 and 3, routing fails (cclk_trunk_0_net open) | trial E4 (not clean), runs R13 and R11 |
 | RTL proof | every register | passes in the whole run and alone (7 of 7 items), not as a full proof: 17 of 62,122 compare points (u_ghash.z bits) rest on 20,000 random cycles; on R8's netlist it failed in every whole run and passed alone | runs R11 and R9, signoff rtl |
-| Edge faults (electrical) | 320 ps | R13: none at any corner (largest 318.7 ps at SS, 318.0 ps at FF); the check failed only on its pending row, now removed; R12: 14 pins at FF; R11: 1 | runs R13, R12 and R11, signoff electrical |
-| Static IR drop | 3% per rail | 1.23% on VDD (8.6 mV), 1.20% on VSS (8.4 mV), static, SRAM power estimated | run R11, signoff ir |
-| Power | -- | 143.7 mW (TT, SRAM power estimated) | run R11, signoff power |
-| Detailed routing memory | below the machine's 47 GB | route stage 22.9 and 26.5 GB, final ECO 28.4 GB, on 12 threads (run R13); R12: 26.2 GB | runs R13 and R12 |
+| Edge faults (electrical) | 320 ps | E4: signoff electrical passes with no pending row (largest 318.7 ps at SS, 318.0 ps at FF); R13: the same pins, the check failed only on its pending row; R12: 14 pins at FF | trial E4, runs R13 and R12, signoff electrical |
+| Static IR drop | 3% per rail | 1.23% on VDD (8.6 mV), 1.17% on VSS (8.2 mV), static, SRAM power estimated | trial E4, signoff ir |
+| Power | -- | 143.5 mW (TT, SRAM power estimated) | trial E4, signoff power |
+| Detailed routing memory | below the machine's 47 GB | route stage 22.9 and 26.5 GB, final ECO 28.4 GB, on 12 threads (run R13); E4's round 28.6 GB; R12: 26.2 GB | runs R13 and R12, trial E4 |
 | Cell count | about 50,000 (estimate) | 114,384 synthesized cells (about 105,420 logic cells); 126,694 in the final layout without physical cells | run R11, signoff size and scripts/check_cells.tcl |
 | Coverage | 90% lines and branches | 100% / 99.86% | signoff coverage, run R11 |
 | Mutants | 85% / 70% | 29 of 30, 19 of 20 | signoff mutants, run R11 |
-| CI time | about 20 minutes | 18 and 21 minutes alone; 20 and 25 beside ECO runs, 26 beside release run R12, 28 beside release run R13's route stage | clean clones of e9bcca9, 0444561, d2d865d, d8f86f9, 659b59b and 852a6e6 |
+| CI time | about 20 minutes | 18 and 21 minutes alone; 20 and 25 beside ECO runs, 26 beside release run R12, 28 beside release run R13's route stage, 26 beside trial E4 | clean clones of e9bcca9, 0444561, d2d865d, d8f86f9, 659b59b, 852a6e6 and ccb9645 |
 
 ## Test
 
