@@ -141,3 +141,34 @@ signoff`` of a clean checkout. The release run of commit ccb9645 or
 later, from an empty build folder, is still to be made; it needs about
 5 h 30 min on this machine (R13: 5 h 14 min to its verdict, and the new
 check adds about 5 minutes a round).
+
+
+5. Hand-off Views
+=================
+
+``make views``, ``make views-check`` and ``make views-bad`` (threads 2)
+were run on trial E4's final layout in the same folder, at 18:19 to
+18:33 on the next day, beside the first stages of the next release run:
+
+==================  ==========================================================
+Step                Result
+==================  ==========================================================
+make views          9 min 47 s: GDS, LEF abstract, Liberty models at SS and
+                    FF (one corner a session), netlists with and without
+                    supply pins, SPEF, SDC of both modes, skew schedule.
+                    Model comparison at each corner: **pass**, 234 figures
+                    within 0.5 ps of the routed block's own port timing;
+                    the early clock-to-output figures are not compared,
+                    since the model holds the late arc only
+make views-check    **pass** in OpenROAD (netlist 126,147 instances and 718
+                    ports, SPEF, func SDC, LEF with 718 pins, M1 to M7
+                    obstructed, VDD and VSS on M8 and M9), OpenSTA (both
+                    models 720 ports and 1,040 arc sets, netlist with
+                    supply ports, shift SDC) and KLayout (GDS 342.144 x
+                    213.840 um)
+make views-bad      **pass**: the check rejects each broken copy (missing
+                    and truncated Liberty, truncated LEF, SPEF and GDS, and
+                    a model with one arc moved: 6 of 6 cases)
+==================  ==========================================================
+
+The views are built, not committed.
