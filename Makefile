@@ -11,7 +11,7 @@ include scripts/checks.mk
 include scripts/scansim.mk
 include scripts/views.mk
 
-.PHONY: ci ci-parts bench-bad selftest function early check-floorplan picture picture-final signoff clean
+.PHONY: ci ci-parts bench-bad stopped-pin-bad selftest function early check-floorplan picture picture-final signoff clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration: function, then the flow through placement
@@ -22,7 +22,12 @@ include scripts/views.mk
 ci:
 	$(MAKE) --no-print-directory -j 3 ci-parts
 
-ci-parts: selftest function bench-bad xcheck xcheck-bad early check-floorplan
+ci-parts: selftest function bench-bad xcheck xcheck-bad early check-floorplan stopped-pin-bad
+
+# The final ECO's retry after a router stop on DRT-1231 (scripts/stopped_pin.sh)
+# must name the pin once and refuse any other stop.
+stopped-pin-bad:
+	tests/cases/stopped_pin_bad.sh build/stopped_pin_bad
 
 # The east-port scoreboard must fail on a discarded TLP's line.
 bench-bad:

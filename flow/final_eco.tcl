@@ -238,6 +238,41 @@ foreach net $unwired {
 if {[llength $untouched] > 0} {
   utl::error FLW 985 "[llength $untouched] signal nets without wires that no change of this step touches, [[lindex $untouched 0] getName] first: an earlier step left them unrouted."
 }
+# A pin at which the last round's router stopped on DRT-1231 (flow/flow.mk
+# writes it): its net loses its wires and is routed again with the changed
+# nets. Run R14's round 1 stopped so at the SE pin of an untouched flop
+# held as FIXED, 25.7 um from the nearest change: the pin's one access
+# point lies 3 nm west of the router's first worker boundary (x = 159.600
+# um, 7 gcells of 0.57 um) and the pin's shape reaches 32 nm east of it,
+# so the worker east of the boundary holds the pin but none of its access
+# points. The route stage routed the same net on the same placement.
+set pin_file $::env(RESULTS_DIR)/6_3_final_eco.pins
+if {[file exists $pin_file]} {
+  set f [open $pin_file]
+  foreach name [split [read $f] "\n"] {
+    if {$name eq ""} {
+      continue
+    }
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      close $f
+      utl::error FLW 959 "$pin_file names pin $name, whose instance the database does not hold."
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      close $f
+      utl::error FLW 959 "$pin_file names pin $name, which the database does not hold on a net."
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched [$net getName] $net
+    utl::info FLW 969 "Net [$net getName] of pin $name, where the last round's router stopped, is routed again."
+  }
+  close $f
+}
 utl::info FLW 994 "[dict size $touched] nets routed again."
 global_route -end_incremental
 

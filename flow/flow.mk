@@ -23,6 +23,7 @@ RKB_ORFS     = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
                WORK_HOME=$(RKB_WORK) \
                NUM_CORES=$(RKB_THREADS)
 RKB_RESULTS  = $(RKB_WORK)/results/asap7/sepiolite_rkb/base
+RKB_LOGS     = $(RKB_WORK)/logs/asap7/sepiolite_rkb/base
 
 .PHONY: synth floorplan place cts grt route finish
 
@@ -61,10 +62,15 @@ finish: route
 	if [ ! -e $(RKB_SWAPPED) ] || [ $(RKB_RESULTS)/6_final.odb -nt $(RKB_SWAPPED) ]; then \
 	  $(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) run RUN_LOG_NAME_STEM=6_2_swap \
 	    RUN_SCRIPT=$(RKB_ROOT)/flow/final_swap_run.tcl && \
-	  rm -f $(RKB_RESULTS)/6_3_final_eco.markers $(RKB_RESULTS)/6_3_final_eco.routed && \
+	  rm -f $(RKB_RESULTS)/6_3_final_eco.markers $(RKB_RESULTS)/6_3_final_eco.routed \
+	    $(RKB_RESULTS)/6_3_final_eco.pins && \
 	  for round in $$(seq 1 $(RKB_FINAL_ECO_ROUNDS)); do \
-	    $(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) run RUN_LOG_NAME_STEM=6_3_final_eco_$$round \
-	      RUN_SCRIPT=$(RKB_ROOT)/flow/final_eco_run.tcl || exit 1; \
+	    if ! $(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) run RUN_LOG_NAME_STEM=6_3_final_eco_$$round \
+	      RUN_SCRIPT=$(RKB_ROOT)/flow/final_eco_run.tcl; then \
+	      scripts/stopped_pin.sh $(RKB_LOGS)/6_3_final_eco_$$round.log \
+	        $(RKB_RESULTS)/6_3_final_eco.pins || exit 1; \
+	      continue; \
+	    fi; \
 	    $(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) run RUN_LOG_NAME_STEM=6_3_final_check_$$round \
 	      RUN_SCRIPT=$(RKB_ROOT)/flow/final_check_run.tcl || exit 1; \
 	    cat $(RKB_RESULTS)/6_3_final_eco.status; \
