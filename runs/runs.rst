@@ -68,6 +68,10 @@ R13  b142754           release run (852a6e6)  +5.0 (flow)   0.0           +7.5 (
                        second round (met, no
                        marker); SIGNOFF
                        FAIL (routing)
+R14  b142754           release run (4e6b0fb)  -28.6 (flow,  --            -10.8 (flow,   0            0       --              r14_release.rst
+                       stopped in the final   swapped)                     swapped)
+                       ECO's round 1 on
+                       DRT-1231
 E3   b142754           finish stage and       -8.4          --            +6.1           --           1       --              e3_final_eco_check.rst
                        final ECO of 9599530
                        on R12's build,
@@ -152,7 +156,11 @@ made beside a trunk wire) and on electrical's pending row, which covered
 nothing. Trial E4 is one more final-ECO round of commit ccb9645 run in
 R13's build, with the check after it, the GDS and a whole sign-off; its
 figures are the round's own on the flow's extraction, its cell area the
-cell check's, DRC the round's route; not a clean run. Trial E3 is the finish stage and the
+cell check's, DRC the round's route; not a clean run. Run R14 is make signoff on a clean clone of commit 4e6b0fb with an
+empty build folder. It stopped in the final ECO's first round on the
+router's DRT-1231; its setup and hold figures are the flow's own on the
+extraction of the swapped database, before that round, and DRC is the
+route stage's second route. Trial E3 is the finish stage and the
 final ECO of commit 9599530 run in R12's build; its figures are round
 1's, on the flow's extraction after the route, and its DRC the one
 violation that round 1's router reported.

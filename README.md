@@ -43,7 +43,23 @@ runs, coverage 100% of lines and 99.86% of branches, mutants caught), the
 constraints of both modes, the flow through placement, and the clock-domain
 crossings.
 
-The last release run is run R13 (record in runs/r13_release.rst): `make
+The last release run is run R14 (record in runs/r14_release.rst): `make
+signoff` on a clean clone of commit 4e6b0fb with an empty build folder,
+started at 18:18. Synthesis to the route stage ran without a stop (route
+stage 1 h 25 min, 0 router violations, every routed net connected; 82
+flavour swaps, setup -48.8 to -28.6 ps), but **the final ECO's first
+round stopped** in its detailed route on the router's DRT-1231 at the SE
+pin of an unchanged flop, u_ctr/g_window[4].entry_q[101], whose net was
+held and lies 25.7 um from the nearest change (2 h 43 min after the
+start). The run has no final layout and no verdict. The pin's one access
+point lies 3 nm from where the router's first-iteration workers meet,
+and the pin reaches 32 nm past it; run R11's round 2 stopped the same
+way. Commit 550c3e6 retries such a round: the flow names the pin
+(scripts/stopped_pin.sh) and the next round routes that pin's net again
+with the changed nets. Trial E5 (below) runs that commit's rounds on
+R14's swapped database.
+
+The release run before it is run R13 (record in runs/r13_release.rst): `make
 signoff` on a clean clone of commit 852a6e6 with an empty build folder,
 started at 05:32. Its flow ran without a stop: route stage 1 h 30 min
 (0 router violations, every routed and trunk net connected), 139 flavour
@@ -120,14 +136,18 @@ the final ECO run by hand on a copy of R8's database, passed slack (+0.7 /
 
 Open:
 
-* The release run: make signoff of a clean checkout of ccb9645 or later
-  with an empty build folder. Its fix for R13's routing faults passed
-  sign-off only in trial E4 (not a clean run). make signoff took 4 h 12
-  min to the end of the flow in R13 (two final-ECO rounds) and its
-  sign-off about 58 minutes more; the new check adds about 5 minutes a
-  round.
+* The release run: make signoff of a clean checkout of 550c3e6 or later
+  with an empty build folder. Run R14 (4e6b0fb) stopped in the final ECO
+  on DRT-1231; the retry of 550c3e6 has run only in trial E5 (not a clean
+  run). make signoff took 4 h 12 min to the end of the flow in R13 (two
+  final-ECO rounds) and its sign-off about 58 minutes more; a round that
+  stops on DRT-1231 costs about 15 minutes more.
+* The cause of the router's DRT-1231 stops in the final ECO (runs R11 and
+  R14) is not removed: the flow retries the round with the pin's net
+  routed again.
 * The cclk tree's late end varies from run to run (R11: 360.2 ps, R12:
-  326.8 ps, R13: 319.3 ps at SS).
+  326.8 ps, R13: 319.3 ps at SS from the clock check; R14: 350.0 ps at SS
+  by the flow's own figure in the final ECO, at the check's limit).
 * Release 1.0 is not made: the design is not signed off.
 
 Weaknesses known and not yet removed: the router and its checker do
