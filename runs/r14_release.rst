@@ -108,3 +108,59 @@ to its placement (its repairs and placement repeat exactly):
 This is a retry at the level of the flow, not a removal of the router's
 fault: a round that stops still costs about 15 minutes (repairs, pin
 access and the route up to the stop).
+
+4. Trial E5: the Retry on R14's Database
+========================================
+
+Trial E5 runs the final ECO's rounds of commit 550c3e6 by hand in R14's
+build folder, its checkout moved to that commit, on R14's swapped
+database (not a clean run). The pin file was written by
+scripts/stopped_pin.sh from round 1's log, as the flow writes it.
+
+=======  ==========================================================  ================
+Round    Result                                                      Time
+=======  ==========================================================  ================
+1        (run R14) stopped on DRT-1231; nothing written              20:45 to 21:01
+2        the same 84 cells as round 1; net18678 routed again with    21:23 to 22:01,
+         the 167 changed nets (FLW-0969), 128,394 nets held; the     check to 22:08
+         route went through (peak 29.4 GB) and every routed net
+         reaches all its pins. Extracted: **missed**, setup -22.5
+         ps at u_egress/mesh_req_addr[6] (-7.1 ps at addr[9]), hold
+         +5.0 ps, no slew pin. The check found 13 markers on 13
+         routed nets (shorts and end-of-line spacing on M2 and M3
+         against held wires, near (243, 35) um and elsewhere)
+3        3 cells changed; 20 nets routed (the 13 named, net18678     22:08 to 22:31,
+         again, the changed cells' nets). Extracted: **met**,        check to 22:38
+         setup +5.3 ps, hold +5.0 ps, no slew pin. The check found
+         1 marker (an M2 short between u_pool/net13768 and
+         net27725 at (245.16, 37.30) um): 2 nets for round 4
+=======  ==========================================================  ================
+
+The named pin's net stays in the pin file, so every later round routes
+it again; it was routed without a stop in rounds 2 and 3.
+
+The project's clock check on round 2's layout (its tree is the one that
+the later rounds keep; no clock buffer is resized in rounds 2 and 3)
+**fails** at SS: latest cclk arrival 350.1 ps at
+u_pool/g_engine[0].u_engine/result_data[2] against 350 ps, and skew 82.5
+ps against 80 ps (late 267.5 to 350.1 ps); every macro group is within
+its band. The latest sink lies under a clock-gate copy
+(u_gate_result.u_icg_leaf_4) fed through a tree delay buffer
+(leaf_delay_1780, BUFx2) from cclk_trunk_3_4_0; the route stage's ECO
+saw 341.9 ps, R13's clock check 319.3 ps on its own tree.
+
+Round 4 (22:38 to 23:19, check to 23:43): no cell changed, 3 nets
+routed again; extracted **met** (setup +5.3 ps, hold +5.0 ps, no slew
+pin); the check found no marker on the routed nets and the 11 trunk
+nets. The GDS was written and the whole sign-off (``signoff run
+signoff/rkb.toml -j 10``, not recorded) ended at 00:02 in **SIGNOFF
+PASS**: 28 checks pass (routing, lvs, slack with setup +5.3 ps at SS and
+hold +1.5 ps at FF, electrical, clocks with cclk port skew 28.5 ps and
+clock-pin slew 46.3 ps at TT, drc, rtl, ir 1.34%, power 143.6 mW); not
+applicable: lock (no locked limits beside the build folder), frozen,
+antenna, rebuilt, levels, faults. Not a clean run, so not the release.
+
+The project's checks on that layout: cells, the bad cases, scan shift,
+scan-bad, xcheck and xcheck-bad pass; **the clock check fails** at SS
+(350.1 ps against 350 ps, skew 82.5 ps against 80 ps) and passes at FF
+(244.3 ps, skew 64.8 ps). Issue of the tree's late end: open.

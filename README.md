@@ -56,8 +56,13 @@ point lies 3 nm from where the router's first-iteration workers meet,
 and the pin reaches 32 nm past it; run R11's round 2 stopped the same
 way. Commit 550c3e6 retries such a round: the flow names the pin
 (scripts/stopped_pin.sh) and the next round routes that pin's net again
-with the changed nets. Trial E5 (below) runs that commit's rounds on
-R14's swapped database.
+with the changed nets. Trial E5 ran that commit's rounds on R14's
+swapped database (not a clean run): round 2 routed through, rounds 3 and 4
+cleared the checker's markers and met (setup +5.3 ps, hold +5.0 ps), and
+its whole sign-off ended in **SIGNOFF PASS** (28 checks; setup +5.3 ps at
+SS, hold +1.5 ps at FF). On that layout **the project's clock check
+fails** at SS: latest cclk 350.1 ps (limit 350) and skew 82.5 ps (limit
+80); record in runs/r14_release.rst, section 4.
 
 The release run before it is run R13 (record in runs/r13_release.rst): `make
 signoff` on a clean clone of commit 852a6e6 with an empty build folder,
