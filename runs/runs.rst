@@ -72,6 +72,12 @@ R14  b142754           release run (4e6b0fb)  -28.6 (flow,  --            -10.8 
                        stopped in the final   swapped)                     swapped)
                        ECO's round 1 on
                        DRT-1231
+R15  b142754           release run (fb90082)  +5.9 (flow)   0.0           +6.7 (flow)    0            0       17,985 (final)  r15_release.rst
+                       to the final ECO's
+                       round 4 (two DRT-1231
+                       retries, met, no
+                       marker); SIGNOFF
+                       PASS; release 1.0
 E3   b142754           finish stage and       -8.4          --            +6.1           --           1       --              e3_final_eco_check.rst
                        final ECO of 9599530
                        on R12's build,
@@ -160,7 +166,12 @@ cell check's, DRC the round's route; not a clean run. Run R14 is make signoff on
 empty build folder. It stopped in the final ECO's first round on the
 router's DRT-1231; its setup and hold figures are the flow's own on the
 extraction of the swapped database, before that round, and DRC is the
-route stage's second route. Trial E3 is the finish stage and the
+route stage's second route. Run R15 is make signoff on a clean clone
+of commit fb90082 with an empty build folder; its setup and hold
+figures are the flow's own on the final ECO's round 4, its cell area
+the cell check's, DRC round 4's route; its whole sign-off ended in
+SIGNOFF PASS (setup +5.9 ps at SS, hold +2.0 ps at FF), and it is
+release 1.0. Trial E3 is the finish stage and the
 final ECO of commit 9599530 run in R12's build; its figures are round
 1's, on the flow's extraction after the route, and its DRC the one
 violation that round 1's router reported.

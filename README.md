@@ -11,7 +11,7 @@ block with 19 SRAM macros and three AES round engines (ENGINES = 3) at
 1.125 GHz, built from SystemVerilog with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Final layout of run R13 (make signoff of commit 852a6e6, after the final ECO's second round; fill and decap cells cover the core)](runs/r13_final.png)
+![Final layout of run R15, release 1.0 (make signoff of commit fb90082, after the final ECO's fourth round; fill and decap cells cover the core)](runs/r15_final.png)
 
 The specification is doc/plan.rst (design, floorplan, clocking, size) and
 doc/interface.rst (ports, formats, registers, resets). doc/design_review.rst
@@ -20,7 +20,25 @@ and a record of each run that decided something.
 
 ## Status
 
-**Not signed off.** RTL freeze is declared at commit 08d0f3a: from there on,
+**Signed off: release 1.0 is commit fb90082.** Run R15 (record in
+runs/r15_release.rst) is `make signoff` on a clean clone of fb90082 with
+an empty build folder, started at 00:40: the flow ran without a stop in
+3 h 52 min (the final ECO's rounds 1 and 2 stopped on the router's
+DRT-1231 and were retried by the flow; round 3 met, round 4 cleared the
+checker's one marker), and its whole sign-off ended in **SIGNOFF PASS**
+(27 checks pass; setup +5.9 ps at SS, hold +2.0 ps at FF, cclk port skew
+15.2 ps, clock-pin slew 47.4 ps at TT, IR drop 1.23% VDD and 2.24% VSS,
+power 143.4 mW). The rtl check run on its own passes, and every project
+check passes: the clock check (SS latest 324.3 ps, skew 57.7 ps; FF
+222.3 / 44.9 ps), the cell check (hold buffers 3.2%, needed 0.2% at SS
+and 1.3% at FF; SLVT 12.5%; utilization 54.8%), scan shift, the
+four-state reset simulation and every bad-input case. The figures in
+the table below marked R15 are this run's. The hand-off views were not
+built on R15's layout (they were built and checked on trial E4's).
+Everything from "The last release run is run R14" on describes the runs
+before the release.
+
+RTL freeze is declared at commit 08d0f3a: from there on,
 an RTL change needs a reason from a report, a review or a failing test. The
 frozen netlist's size and outline are in doc/plan.rst, section 11.1. Changes
 since the freeze, each with its reason:
@@ -141,19 +159,14 @@ the final ECO run by hand on a copy of R8's database, passed slack (+0.7 /
 
 Open:
 
-* The release run: make signoff of a clean checkout of 550c3e6 or later
-  with an empty build folder. Run R14 (4e6b0fb) stopped in the final ECO
-  on DRT-1231; the retry of 550c3e6 has run only in trial E5 (not a clean
-  run). make signoff took 4 h 12 min to the end of the flow in R13 (two
-  final-ECO rounds) and its sign-off about 58 minutes more; a round that
-  stops on DRT-1231 costs about 15 minutes more.
-* The cause of the router's DRT-1231 stops in the final ECO (runs R11 and
-  R14) is not removed: the flow retries the round with the pin's net
-  routed again.
+* The cause of the router's DRT-1231 stops in the final ECO (runs R11,
+  R14 and R15, each at the SE pin of a scan flop on a held scan-enable
+  net) is not removed: the flow retries the round with the pin's net
+  routed again (two retries, 31 minutes, in R15).
 * The cclk tree's late end varies from run to run (R11: 360.2 ps, R12:
-  326.8 ps, R13: 319.3 ps at SS from the clock check; R14: 350.0 ps at SS
-  by the flow's own figure in the final ECO, at the check's limit).
-* Release 1.0 is not made: the design is not signed off.
+  326.8 ps, R13: 319.3 ps, R14: 350.1 ps (fails the clock check), R15:
+  324.3 ps at SS). Release 1.0 passes, but a rebuild may not.
+* The hand-off views have not been built on release 1.0's layout.
 
 Weaknesses known and not yet removed: the router and its checker do
 not hold a neighbour to the spacing table beside a wide wire of the
@@ -182,7 +195,8 @@ the checkout path is recorded in the floorplan database. The flow's
 stages are redone by date (the flow's own makefile), not by content.
 
 The table gives each target of the specification against the latest figure,
-with the run and commit that produced it. Trial E4's figures are from
+with the run and commit that produced it. Rows that name R15 are release
+1.0's figures (make signoff of a clean clone of fb90082). Trial E4's figures are from
 R13's build (commit 852a6e6) with one more final-ECO round of commit
 ccb9645 and its whole sign-off (not a clean run). Run R13's figures are from
 commit 852a6e6 (make signoff of a clean clone; SIGNOFF FAIL on routing),
@@ -197,22 +211,22 @@ read again on R12 or R13.
 | Discarded lines on the east port | none | 0 of 80 lines of 20 discarded TLPs | bench test=workload, b142754 |
 | Key-store port waits | 0 | 0 | bench test=workload, 08d0f3a |
 | cclk setup at SS, placed | within 5% (-44 ps) before the tree | -47.9 ps (open, 3.9 ps over); R8: -46.5 | run R11 placement |
-| Setup at SS, routed, both modes | 0 ps | E4: signoff slack passes, +5.0 ps at SS; R13: passes (36 of 36 items); R11: +4.3 ps at SS | trial E4 (not clean), runs R13 and R11 |
-| Hold at SS / TT / FF, routed, func and shift | 0 ps | R13: signoff slack passes (36 of 36 items); flow +7.5 ps at FF; R12: pass; R11: -2.6 ps at FF (fail) | runs R13, R12 and R11 |
-| cclk insertion / skew at SS | 350 ps / 80 ps | R13: 319.3 / 50.7 ps, FF 219.7 / 39.5 ps (pass); R12: 326.8 / 61.5 ps (pass); R11: 360.2 / 95.9 ps (fail) | runs R13, R12 and R11, scripts/check_clock.tcl |
-| Mesh port skew | 44.4 ps | 19.2 ps at SS, 16.3 at TT, 14.3 at FF (338 port registers) | run R11, signoff clocks |
-| Clock-pin edge at TT | 60 ps | 48.1 ps | run R11, signoff clocks |
+| Setup at SS, routed, both modes | 0 ps | R15: signoff slack passes (36 of 36), +5.9 ps at SS, shift +527.3 ps | run R15, release 1.0 (fb90082) |
+| Hold at SS / TT / FF, routed, func and shift | 0 ps | R15: +22.0 / +9.8 / +2.0 ps (func), shift +2.0 ps at FF | run R15, signoff slack |
+| cclk insertion / skew at SS | 350 ps / 80 ps | R15: 324.3 / 57.7 ps, FF 222.3 / 44.9 ps (pass); R14: 350.1 / 82.5 ps (fail); R13: 319.3 / 50.7 ps | runs R15, R14 and R13, scripts/check_clock.tcl |
+| Mesh port skew | 44.4 ps | R15: 15.2 ps at SS, 12.6 at TT, 11.3 at FF (338 port registers) | run R15, signoff clocks |
+| Clock-pin edge at TT | 60 ps | R15: 47.4 ps | run R15, signoff clocks |
 | Deliberate offsets | within 120 ps | none; every macro pin within the schedule's 40-ps band at SS and FF | run R11, scripts/check_clock.tcl |
-| Hold buffers | 10% of std-cell area | R13: 3.2% in all (7,846); needed 0.2% at SS, 1.1% at FF; R12: 3.3%, 0.3% / 1.2% | runs R13 and R12, scripts/check_cells.tcl |
-| SLVT share | 32% of cells | R13: 12.5% (15,789 of 126,128); R12: 12.4% | runs R13 and R12, scripts/check_cells.tcl |
+| Hold buffers | 10% of std-cell area | R15: 3.2% in all (7,950); needed 0.2% at SS, 1.3% at FF | run R15, scripts/check_cells.tcl |
+| SLVT share | 32% of cells | R15: 12.5% (15,714 of 126,151) | run R15, scripts/check_cells.tcl |
 | Outline | 1.6:1 at 52%, at most 74,010 um2 | 1.600:1, 73,164 um2 | doc/plan.rst 11.1 |
-| Utilization, final | -- | 54.8% with macros | run R13, scripts/check_cells.tcl |
-| Signal layers | M1 to M7, M8/M9 power | E4: signoff routing passes (0 rule violations, shorts or opens), drc passes; R13: routing fails on 4 M6 spacing faults beside a trunk wire; R11: drc passes on seeds 1, 2 and 3, routing fails (cclk_trunk_0_net open) | trial E4 (not clean), runs R13 and R11 |
+| Utilization, final | -- | R15: 54.8% with macros | run R15, scripts/check_cells.tcl |
+| Signal layers | M1 to M7, M8/M9 power | R15: signoff routing, lvs and drc pass | run R15 |
 | RTL proof | every register | passes in the whole run and alone (7 of 7 items), not as a full proof: 17 of 62,122 compare points (u_ghash.z bits) rest on 20,000 random cycles; on R8's netlist it failed in every whole run and passed alone | runs R11 and R9, signoff rtl |
-| Edge faults (electrical) | 320 ps | E4: signoff electrical passes with no pending row (largest 318.7 ps at SS, 318.0 ps at FF); R13: the same pins, the check failed only on its pending row; R12: 14 pins at FF | trial E4, runs R13 and R12, signoff electrical |
-| Static IR drop | 3% per rail | 1.23% on VDD (8.6 mV), 1.17% on VSS (8.2 mV), static, SRAM power estimated | trial E4, signoff ir |
-| Power | -- | 143.5 mW (TT, SRAM power estimated) | trial E4, signoff power |
-| Detailed routing memory | below the machine's 47 GB | route stage 22.9 and 26.5 GB, final ECO 28.4 GB, on 12 threads (run R13); E4's round 28.6 GB; R12: 26.2 GB | runs R13 and R12, trial E4 |
+| Edge faults (electrical) | 320 ps | R15: signoff electrical passes (largest 315.7 ps at SS, 298.5 ps at FF) | run R15, signoff electrical |
+| Static IR drop | 3% per rail | R15: 1.23% on VDD (8.6 mV), 2.24% on VSS (15.7 mV), static, SRAM power estimated | run R15, signoff ir |
+| Power | -- | R15: 143.4 mW (TT, SRAM power estimated) | run R15, signoff power |
+| Detailed routing memory | below the machine's 47 GB | R15: route stage 22.8 and 26.2 GB, final ECO 29.0 GB, on 12 threads | run R15 |
 | Cell count | about 50,000 (estimate) | 114,384 synthesized cells (about 105,420 logic cells); 126,694 in the final layout without physical cells | run R11, signoff size and scripts/check_cells.tcl |
 | Coverage | 90% lines and branches | 100% / 99.86% | signoff coverage, run R11 |
 | Mutants | 85% / 70% | 29 of 30, 19 of 20 | signoff mutants, run R11 |
