@@ -33,8 +33,9 @@ check passes: the clock check (SS latest 324.3 ps, skew 57.7 ps; FF
 222.3 / 44.9 ps), the cell check (hold buffers 3.2%, needed 0.2% at SS
 and 1.3% at FF; SLVT 12.5%; utilization 54.8%), scan shift, the
 four-state reset simulation and every bad-input case. The figures in
-the table below marked R15 are this run's. The hand-off views were not
-built on R15's layout (they were built and checked on trial E4's).
+the table below marked R15 are this run's. The hand-off views were built
+from R15's layout, read back and run through their bad cases (the model
+comparison puts 234 figures within 0.5 ps at SS and at FF).
 Everything from "The last release run is run R14" on describes the runs
 before the release.
 
@@ -166,7 +167,6 @@ Open:
 * The cclk tree's late end varies from run to run (R11: 360.2 ps, R12:
   326.8 ps, R13: 319.3 ps, R14: 350.1 ps (fails the clock check), R15:
   324.3 ps at SS). Release 1.0 passes, but a rebuild may not.
-* The hand-off views have not been built on release 1.0's layout.
 
 Weaknesses known and not yet removed: the router and its checker do
 not hold a neighbour to the spacing table beside a wide wire of the
