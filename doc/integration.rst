@@ -11,9 +11,9 @@ macros and a single supply pair.
 
 Behaviour at the ports and registers is specified in the Sepiolite-RKB
 Interface Specification, and the derivation of the budgets in the
-Sepiolite-RKB Design Specification. Clock figures are those of run R11, the
-latest routed layout, unless a row names another run; the other measured
-figures are those of run R4 where they name it. The block is not signed off yet. A figure marked
+Sepiolite-RKB Design Specification. Clock and power figures are those of run
+R15, release 1.0 (commit fb90082, SIGNOFF PASS), unless a row names
+another run; other measured figures name their run. A figure marked
 (estimate) rests on the typical-only SRAM views (section 10).
 
 
@@ -94,31 +94,33 @@ mesh port registers, so that the two sides of the channel see the same edge.
 The root port and the AHB fabric are asynchronous to cclk, and their mean
 arrivals are given so that their own budgets can be checked.
 
-The clock figures are collected in the one table below, taken from run R11
-with extracted parasitics (sign-off's clocks check for the port registers
-and the TT clock-pin edge, scripts/check_clock.tcl for insertion, skew and
-the SS and FF clock-pin edges). On run R11 the project's clock check fails:
-the latest cclk flop lies 10.2 ps over the insertion limit and the skew 15.9
-ps over its limit at SS (run R9, the layout before, met both with 342.0 and
-79.3 ps). The output slacks are run R5's; later sign-off runs did not
-report them separately.
+The clock figures are collected in the one table below, taken from run R15
+(release 1.0) with extracted parasitics (sign-off's clocks check for the
+port registers and the TT clock-pin edge, scripts/check_clock.tcl for
+insertion, skew and the SS and FF clock-pin edges). On run R15 the
+project's clock check passes at SS and FF. The latest flop varies between
+clean runs of the same flow (run R14: 350.1 ps at SS, over the limit). The
+output slacks are run R5's, except the worst output setup at SS and hold
+at FF, which are R15's.
 
 ====================================================  ===========  ===========  ===========  =============
-Figure, run R11                                       SS           TT           FF           Limit
+Figure, run R15                                       SS           TT           FF           Limit
 ====================================================  ===========  ===========  ===========  =============
-cclk insertion, latest flop                           360.2 ps     n/a          261.8 ps     350 ps at SS
-cclk skew among flops without an offset               95.9 ps      n/a          84.6 ps      80 ps at SS
-Mean cclk arrival at the 338 mesh port registers      274.3 ps     217.1 ps     186.6 ps     Matched by
+cclk insertion, latest flop                           324.3 ps     n/a          222.3 ps     350 ps at SS
+cclk skew among flops without an offset               57.7 ps      n/a          44.9 ps      80 ps at SS
+Mean cclk arrival at the 338 mesh port registers      266.8 ps     210.0 ps     179.8 ps     Matched by
                                                                                              the mesh stop
-Skew of the mesh port registers about their mean      19.2 ps      16.3 ps      14.3 ps      44.4 ps
-Mean lclk arrival at the 282 root port registers      142.3 ps     108.9 ps     90.7 ps
-Skew of the root port registers about their mean      12.2 ps      9.9 ps       8.7 ps       50 ps
-Mean hclk arrival at the 86 AHB port registers        113.8 ps     85.4 ps      69.7 ps
-Skew of the AHB port registers about their mean       10.5 ps      8.1 ps       6.8 ps       200 ps
-Worst output setup slack, all outputs (run R5)        +59.0 ps     +123.0 ps    +153.8 ps    0 ps
-Worst output hold slack, all outputs (run R5)         +107.4 ps    +76.9 ps     +57.9 ps     0 ps
-Largest clock-pin edge                                65.0 ps      48.1 ps      41.3 ps      60 ps at TT
-Macro clock pins against nominal insertion            Within 27    n/a          Within 17    40 ps
+Skew of the mesh port registers about their mean      15.2 ps      12.6 ps      11.3 ps      44.4 ps
+Mean lclk arrival at the 282 root port registers      143.5 ps     109.6 ps     91.2 ps
+Skew of the root port registers about their mean      12.4 ps      10.0 ps      8.8 ps       50 ps
+Mean hclk arrival at the 86 AHB port registers        110.6 ps     83.3 ps      68.3 ps
+Skew of the AHB port registers about their mean       8.2 ps       6.3 ps       5.2 ps       200 ps
+Worst output setup slack, all outputs (SS: R15;       +57.9 ps     +123.0 ps    +153.8 ps    0 ps
+TT, FF: run R5)
+Worst output hold slack, all outputs (FF: R15;        +107.4 ps    +76.9 ps     +44.0 ps     0 ps
+SS, TT: run R5)
+Largest clock-pin edge (SS: a macro clock pin)        65.0 ps      47.4 ps      40.8 ps      60 ps at TT
+Macro clock pins against nominal insertion            Within 21    n/a          Within 14    40 ps
                                                       ps                        ps
 ====================================================  ===========  ===========  ===========  =============
 
@@ -281,17 +283,17 @@ which are also its supply pins. The parent's grid must reach every M9 pin
 shape, because the IR-drop figures below assume ideal supplies at all of
 them.
 
-The power figures of run R4 are as follows:
+The power figures of run R15 (release 1.0) are as follows:
 
 ============================================  =================================
-Figure, run R4                                Value
+Figure, run R15                               Value
 ============================================  =================================
-Total power, workload run, func mode, TT      139.2 mW (estimate)
-Drawn from VDD and returned on VSS            139.2 mW (estimate)
-Supply pin shapes on M9                       93 VDD, 96 VSS
-Worst static IR drop, VDD                     6.55 mV, 0.94% of 0.70 V
+Total power, workload run, func mode, TT      143.4 mW (estimate)
+Drawn from VDD and returned on VSS            143.4 mW (estimate)
+Supply pin shapes on M9 (run R4)              93 VDD, 96 VSS
+Worst static IR drop, VDD                     8.6 mV, 1.23% of 0.70 V
                                               (estimate)
-Worst static IR drop, VSS                     6.51 mV, 0.93% of 0.70 V
+Worst static IR drop, VSS                     15.7 mV, 2.24% of 0.70 V
                                               (estimate)
 Limit of static IR drop                       3% per rail
 ============================================  =================================
