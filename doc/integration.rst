@@ -69,7 +69,9 @@ pins are described in section 7.
 ----------------
 
 The three clocks are asynchronous to each other, and each must run while any
-reset is asserted. The block expects the clocks below.
+reset is asserted. hclk may stop while no AHB transfer is in flight. lclk and
+cclk run without a stop in the functional mode. The block expects the clocks
+below.
 
 =====  =========  ==========  ===========  ===========  ================================
 Clock  Frequency  SDC period  Setup        Hold         Source
@@ -215,7 +217,7 @@ No port accepts a transfer while the logic behind it is in reset or flushing
 ---------------
 
 mesh_active is low while the cclk domain is in reset and high otherwise. It
-falls at most four cclk cycles after cclk_rst_n falls and rises at most four
+falls at most five cclk cycles after cclk_rst_n falls and rises at most five
 cclk cycles after cclk_rst_n rises. mesh_req_valid is low in every cycle in
 which mesh_active is low. While mesh_active is low, the mesh stop must drop a
 write of which it has received only the first beat and must return no
@@ -240,7 +242,7 @@ there is no back-pressure. The credit rules are these:
 
 Lines leave in the acceptance order of their TLPs. When no credit is held,
 lines wait in the hold buffer and admission on the root port stops once the
-buffer has no room for four lines.
+buffer has no room for four lines or all 16 TLP records are taken.
 
 
 6. Key Load
@@ -350,9 +352,7 @@ Chain 9 and north ports          2.0 ns input and output delay on hclk
 Reference of the port delays     Mean arrival at the port registers
 ===============================  ============================================
 
-In the functional mode scan_en must be held at 0. In run R4 the scan
-enable's buffer tree had edges up to 489.6 ps against a limit of 320 ps, and
-nine scan_in ports reached their first flop without a buffer. Both are open.
+In the functional mode scan_en must be held at 0.
 
 
 9. Hand-off Views

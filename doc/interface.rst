@@ -24,9 +24,9 @@ The block has the ports listed below. Every output is driven directly by a flop
 of the clock domain shown, except scan_out, which is tied low in the RTL and
 connected at scan insertion.
 
-======================  ====  ==========  =======  ==============================================
+======================  ====  ==========  =======  =====================================================
 Port                    Dir   Width       Clock    Description
-======================  ====  ==========  =======  ==============================================
+======================  ====  ==========  =======  =====================================================
 cclk                    in    1                    Core clock, 1.125 GHz, synchronous with the mesh stop
 lclk                    in    1                    Root port clock, 1.0 GHz
 hclk                    in    1                    AHB-Lite clock, 250 MHz
@@ -61,7 +61,7 @@ ahb_irq                 out   1           hclk     Interrupt, active high level
 scan_en                 in    1                    Scan shift enable
 scan_in                 in    10                   Scan chain inputs
 scan_out                out   10                   Scan chain outputs
-======================  ====  ==========  =======  ==============================================
+======================  ====  ==========  =======  =====================================================
 
 The scan ports carry no function in the functional mode. The chains are
 described in the Design Specification, section 9.
@@ -94,13 +94,13 @@ A TLP is one header beat, N payload beats and one MAC beat, where N is 2, 4, 6
 or 8 for a payload of 64 to 256 bytes. The root port can drop rp_tlp_valid
 between any two beats. The beats are as follows:
 
-==========  ===========  ===================================================
+==========  ===========  ======================================================
 Beat        Marker       Contents
-==========  ===========  ===================================================
+==========  ===========  ======================================================
 0           rp_tlp_sop   Header (section 3.2)
 1 to N      none         Payload, beat k holding payload bytes 32(k-1) to 32k-1
 N+1         rp_tlp_eop   MAC (section 3.3)
-==========  ===========  ===================================================
+==========  ===========  ======================================================
 
 3.2 Header Beat
 ---------------
@@ -110,9 +110,9 @@ a memory write with a 64-bit address. These 16 bytes, including the fields that
 are not checked, are the additional authenticated data of GCM exactly as
 received.
 
-===========  ============================================  ===============================
+===========  ============================================  ==================================
 Bytes        Field                                         Rule
-===========  ============================================  ===============================
+===========  ============================================  ==================================
 0            Fmt and Type                                  Must be 0x60 (MWr, 4-DW header)
 1            Not checked
 2 [7:2]      Not checked
@@ -128,7 +128,7 @@ Bytes        Field                                         Rule
 24 [3]       Key set K, 0 or 1
 24 [7:4]     Ignored
 25 to 31     Ignored
-===========  ============================================  ===============================
+===========  ============================================  ==================================
 
 The invocation count is assigned by the root port for each stream before the
 I/O die stripes TLPs across slices, so one slice sees rising but not
@@ -178,7 +178,8 @@ to one report per TLP is an lclk reset (section 12.3).
 A report gives the decision. Lines of a committed TLP can leave the mesh port
 before or after its report, and that order is free. The time from the MAC beat
 to the report is bounded by the commit latency target of the Design
-Specification, section 2.
+Specification, section 2. For a TLP ended by an early eop, the time counts from
+the last of the cycles in which ingress completes it.
 
 
 4. Admission
@@ -195,7 +196,9 @@ all of the following hold:
 
 * GHASH has at most 8 cycles left on its current TLP or is idle, and no
   parsed TLP waits to start GHASH.
-* The hold buffer has room for four lines and a free TLP record.
+* The hold buffer has room for four lines, and one of the 16 TLP records is
+  free. Records are freed in acceptance order, once a TLP has sent all its
+  lines or been discarded.
 * No token is outstanding, that is granted but with its header beat not yet
   read in the cclk domain.
 * The lclk and cclk domains are out of reset, their link is up (section
@@ -212,9 +215,9 @@ again.
 Each TLP is authenticated and decrypted as one GCM message of NIST SP 800-38D
 with the values below, where ks = 2 x stream + K selects one of 16 key sets.
 
-========================  ============================================================
+========================  ==================================================================
 Item                      Value
-========================  ============================================================
+========================  ==================================================================
 Key                       AES-256 key of key set ks
 IV                        96 bits, {29'b0, stream[2:0], count[63:0]}
 J0                        {IV, 32'h0000_0001}
@@ -227,7 +230,7 @@ Plaintext block b         Ciphertext block b XOR E(K, counter block b)
 GHASH input               AAD block, the 2N ciphertext blocks, then the length
                           block {64'd128, 64-bit value 256 x N}
 Tag                       GHASH result XOR E(K, J0), compared with the MAC beat tag
-========================  ============================================================
+========================  ==================================================================
 
 In the 12 bytes of the IV, byte 3 holds the stream in bits [2:0] and bytes 4
 to 11 hold the count with its most significant byte first. This is the reverse
@@ -242,9 +245,9 @@ Every line of a committed TLP is encrypted as one XTS data unit of four blocks
 payload bytes 64k to 64k+63, at the TLP address plus 64k. The values are as
 follows:
 
-========================  ============================================================
+========================  =============================================================
 Item                      Value
-========================  ============================================================
+========================  =============================================================
 Data key K1               Domain key bits [255:128], loaded from KEY_DATA7 to KEY_DATA4
 Tweak key K2              Domain key bits [127:0], loaded from KEY_DATA3 to KEY_DATA0
 Line number i             Line address[51:6], 46 bits
@@ -256,7 +259,7 @@ T_(j+1)                   T_j times alpha: the 16 bytes are shifted left by one 
                           was 1, 0x87 is XORed into byte 0
 Plaintext block P_j       Line bytes 16j to 16j+15, j = 0 to 3
 Ciphertext block C_j      E(K1, P_j XOR T_j) XOR T_j
-========================  ============================================================
+========================  =============================================================
 
 
 7. Ownership
@@ -347,13 +350,15 @@ The rules that follow from the decision are these:
   its key sets. Every later decision in that stream gives INSECURE until
   firmware clears the flag through STREAM_ENABLE.
 * A TLP that is MALFORMED by its header fields or has NO_KEY skips GHASH and
-  decryption and is decided as soon as it is the oldest undecided TLP.
+  decryption and is decided as soon as it is the oldest undecided TLP. Such a
+  TLP is decided without its framing being checked.
 * Only a TLP that passes every parse check is decrypted. For a TLP with a
   parse reason from UNMAPPED to NO_DOMAIN_KEY the tag is still computed and
   compared, so a tag failure takes priority over that reason, as the table
   gives, and marks the stream insecure.
-* Every discard writes one log entry (section 10.6), increments CNT_REASON of
-  its code and sets IRQ_STATUS.discard. The discards caused by a reset
+* Every discard increments CNT_REASON of its code and writes one log entry
+  (section 10.6), which sets IRQ_STATUS.discard. A discard whose entry is lost
+  sets IRQ_STATUS.log_overflow instead. The discards caused by a reset
   (section 12.3) are the exception. A discarded TLP sends no line.
 
 
@@ -413,10 +418,10 @@ older TLPs, so it can wait as long as the mesh stop withholds credits.
 
 The slave takes a transfer when ahb_hsel, ahb_hready and ahb_htrans[1] are
 high, so IDLE and BUSY transfers are ignored. Only word transfers are supported
-(ahb_hsize = 2), and ahb_haddr[1:0] is ignored. A transfer of any other size
-gets the two-cycle ERROR response at once, without reaching the registers, even
-while cclk is in reset. Every other transfer gets OKAY. An address not in the
-map reads 0 and ignores writes.
+(ahb_hsize = 2), and each must be word-aligned (ahb_haddr[1:0] = 0). A transfer
+of any other size gets the two-cycle ERROR response at once, without reaching
+the registers, even while cclk is in reset. Every other transfer gets OKAY. An
+address not in the map reads 0 and ignores writes.
 
 Every register lives in the cclk domain. The slave holds ahb_hreadyout low in
 the data phase while the access crosses to cclk and back, so each access has
@@ -433,9 +438,9 @@ The registers are listed below. RO registers ignore writes, WO registers read
 0, and W1C bits are cleared by writing 1. A cclk reset clears every register
 except ID, and an hclk or lclk reset changes none.
 
-=================  ==================  ======  ================================================
+=================  ==================  ======  =============================================================
 Offset             Name                Access  Fields
-=================  ==================  ======  ================================================
+=================  ==================  ======  =============================================================
 0x000              ID                  RO      0x524B_0001
 0x004              STATUS              RO      Section 10.3
 0x008              IRQ_STATUS          W1C     Section 10.3
@@ -468,7 +473,7 @@ Offset             Name                Access  Fields
                                                still waiting for its round-0 key
 0x200 to 0x27C     RMAP0 to 31         RW      Requester map entry i at 0x200 + 4i: [31] valid,
                                                [19:16] domain, [15:0] requester ID
-=================  ==================  ======  ================================================
+=================  ==================  ======  =============================================================
 
 The counters are 32 bits wide and wrap. CNT_SLOT_WAIT counts only waits for a
 key-store port, and it must read 0 after the sustained workload, key loads
@@ -481,15 +486,15 @@ time, which costs throughput but is no port conflict.
 
 The STATUS bits are as follows:
 
-====  ===============  ===============================================================
+====  ===============  ===================================================================
 Bit   Name             Meaning
-====  ===============  ===============================================================
+====  ===============  ===================================================================
 0     ready            The cclk domain is out of reset and the table-cache sweep has ended
 1     key_busy         A key load is in progress (section 9.2)
 2     drain_pending    TLPs parsed before the latest table or requester map write
                        are still in the block (section 10.5)
 3     tc_busy          The sweep or a table-cache command is in progress
-====  ===============  ===============================================================
+====  ===============  ===================================================================
 
 The IRQ_STATUS bits are set by the events below and cleared by writing 1.
 IRQ_ENABLE has the same bits.
@@ -519,7 +524,8 @@ the write completes in cclk. Because the AHB transfer completes after that, a
 TLP whose header beat is accepted after the transfer completes sees the new
 value. Each such write sets STATUS.drain_pending, which clears once every TLP
 parsed before the latest such write has sent all its lines or been discarded.
-A TLP whose lookup read the old value counts as parsed before the write, even
+A TLP that an lclk reset drops is discarded once its GHASH has ended. A TLP
+whose lookup read the old value counts as parsed before the write, even
 when it is still in the parse stages as the write takes effect. Firmware moves
 a page between domains by writing the entry and waiting for drain_pending to
 clear.
@@ -581,13 +587,13 @@ than 255 credits outstanding.
 ----------------
 
 mesh_active is low while the cclk domain is in reset and high otherwise. It is
-registered from the synchronized cclk reset, so it falls at most four cclk
-cycles after cclk_rst_n falls and rises at most four cclk cycles after
-cclk_rst_n rises. mesh_req_valid is low in every cycle in which mesh_active is
-low. While mesh_active is low, the mesh stop drops a write of which it has
-received only the first beat and returns no credits. Once mesh_active is high,
-the mesh stop returns each free entry of its buffer exactly once. Resets of
-lclk or hclk alone do not change mesh_active.
+registered from the egress copy of the synchronized cclk reset, so it falls at
+most five cclk cycles after cclk_rst_n falls and rises at most five cclk cycles
+after cclk_rst_n rises. mesh_req_valid is low in every cycle in which
+mesh_active is low. While mesh_active is low, the mesh stop drops a write of
+which it has received only the first beat and returns no credits. Once
+mesh_active is high, the mesh stop returns each free entry of its buffer
+exactly once. Resets of lclk or hclk alone do not change mesh_active.
 
 
 12. Resets
@@ -599,7 +605,9 @@ lclk or hclk alone do not change mesh_active.
 Each reset pin is active low and asynchronous at the pin. It is sampled by
 three flops of its own domain, and every control flop and every register of
 section 10 (KEY_DATA and TC_DATA included) resets synchronously, so both its
-assertion and its release take effect within three cycles of that clock. Wide
+assertion and its release take effect within three cycles of that clock. An
+output of section 12.4 shows a reset one cycle after it takes effect, and
+mesh_active, mesh_req_valid and mesh_req_last two cycles after. Wide
 datapath registers that are always written before they are read have no
 reset. Every clock must run while any reset is asserted.
 
@@ -656,6 +664,8 @@ cclk alone     Every flop of the cclk domain is cleared: stream table, last comm
 lclk alone     Ingress is cleared. Reports not yet given are lost, and no TLP accepted
                before the reset is ever reported. In cclk every undecided TLP is
                discarded without a log entry or count, and committed lines still leave.
+               A TLP decided in cclk within 9.6 ns of lclk_rst_n falling can still be
+               committed, and its lines leave.
                After the reset rp_done_valid is 0 and the first TLP accepted is reported
                normally.
 hclk alone     The AHB slave returns to idle with ahb_hreadyout low. A write in flight
@@ -689,6 +699,9 @@ ahb_hreadyout       hclk or cclk in reset, or the hclk and  0
 ahb_hresp                                                   0
 ahb_irq                                                     0
 ==================  ======================================  ==============================
+
+In a cclk reset, rp_tlp_ready falls at most 9.6 ns plus one lclk cycle, and
+ahb_hreadyout at most 21.3 ns plus one hclk cycle, after cclk_rst_n falls.
 
 During an hclk reset, and until the link to cclk is up after it, ahb_hreadyout
 is 0, so a transfer issued in the first cycle after the reset is held in its
@@ -788,7 +801,8 @@ before the transfer completes, the order is free.
        entry once after mesh_active rises.
    * - No credit held while lines are ready
      - Lines wait in the hold buffer, in order. Decisions and reports continue,
-       and admission stops once the hold buffer has no room for four lines.
+       and admission stops once the hold buffer has no room for four lines or
+       all 16 TLP records are taken.
    * - rp_tlp_ready low while the root port offers a beat
      - The root port holds the beat. Inside a TLP this happens only after an
        early eop and during resets.

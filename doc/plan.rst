@@ -52,9 +52,9 @@ decrypted.
 Each unit is one module, or a few, with one module per file. The units are
 listed below in data-flow order.
 
-==================  =====================  ==========  ==========================================
+==================  =====================  ==========  ===========================================
 Unit                Modules                Clock       Function
-==================  =====================  ==========  ==========================================
+==================  =====================  ==========  ===========================================
 Ingress             rkb_ingress            lclk        Framing, crossing-buffer write, admission
                                                        tokens, reports
 Crossing buffer     rkb_xbuf               lclk, cclk  Four 128x64 register files as one 128 x 256
@@ -76,7 +76,7 @@ Keys                rkb_keyexp             cclk        Key expansion to every ke
 Registers           rkb_ahb, rkb_csr,      hclk, cclk  AHB-Lite slave, register crossing,
                     rkb_log                            counters, discard log
 Links               rkb_link               each        Reset handshake between two domains
-==================  =====================  ==========  ==========================================
+==================  =====================  ==========  ===========================================
 
 SRAMs, clock gates and synchronizers stand behind wrappers: rkb_sram_256x128,
 rkb_sram_256x64, rkb_sram_128x64_2clk, rkb_clock_gate (ICGx1_ASAP7_75t_R),
@@ -141,8 +141,9 @@ Commit latency, commit_cycles               At most 150 cclk cycles             
 ==========================================  ====================================  =========
 
 line_cycles is the mean time between 64-byte writes with 256-byte TLPs, which
-gives about 1.9 GB/s. commit_cycles is the largest time from the acceptance of
-a MAC beat to the report of its TLP, counted in cclk cycles.
+gives about 1.9 GB/s. Over the TLPs whose eop is on beat N + 1, commit_cycles
+is the largest time from the lclk edge that accepts a MAC beat to the lclk edge
+that raises rp_done_valid for its TLP, counted in cclk cycles.
 
 
 3. Clocks and Modes
@@ -279,9 +280,9 @@ after each cclk reset.
 Each engine has its own key store of three macros, all written alike by every
 key load. The rows are used as follows:
 
-======  ===============  ==============================================
+======  ===============  ===================================================
 Macro   Rows             Contents
-======  ===============  ==============================================
+======  ===============  ===================================================
 KSe.0   16 ks + r        GCM round key r of key set ks, r = 0 to 14
 KSe.0   16 ks + 15       Hash subkey H of key set ks
 KSe.1   11 d + r         Data-key (K1) round key r of domain d, r = 0 to 10
@@ -290,7 +291,7 @@ KSe.1   192 + d          Copy of the K2 round-0 key of domain d
 KSe.2   11 d + r         Tweak-key (K2) round key r of domain d, r = 0 to 10
 KSe.2   176 + d          Copy of the K1 round-0 key of domain d
 KSe.2   192 + ks         Copy of the hash subkey H of key set ks
-======  ===============  ==============================================
+======  ===============  ===================================================
 
 Rows 208 to 255 of KSe.1 and KSe.2 are not used.
 
@@ -476,9 +477,9 @@ channel it serves, and in no other orientation. A hold-buffer channel is
 Ports are grouped by edge with the prefix of their group. The pins are
 placed as follows:
 
-=====  ==========================================  ====  ===========  =========
+=====  ==========================================  ====  ===========  ==========
 Edge   Signals                                     Pins  Length (um)  Pitch (um)
-=====  ==========================================  ====  ===========  =========
+=====  ==========================================  ====  ===========  ==========
 West   rp\_ ports, lclk and lclk_rst_n at the      264   186          0.70
        middle
 East   mesh\_ ports                                338   186          0.55
@@ -486,7 +487,7 @@ North  ahb\_ ports, hclk and hclk_rst_n beside     94    298          3.2
        them, cclk at the middle
 South  scan\_ ports, cclk_rst_n and scan_en        22    298          13
        at the middle
-=====  ==========================================  ====  ===========  =========
+=====  ==========================================  ====  ===========  ==========
 
 cclk enters at the middle of the north edge. The logic band that holds most
 cclk flops runs along the north edge above the macro columns, so the trunk
@@ -618,15 +619,15 @@ mean arrival. The first plan clocked the hold-buffer and table-cache macros
 every macro group with more slack than its input side, so every group is at
 nominal insertion in the schedule in force, which is as follows:
 
-==========================  ======  =========
+==========================  ======  ==========
 Group                       Offset  Tolerance
-==========================  ======  =========
+==========================  ======  ==========
 HB0 to HB3 clock pins       0       +-40 ps
 TC0, TC1 clock pins         0       +-40 ps
 KSe.0 to KSe.2 clock pins   0       +-40 ps
 XB0 to XB3 read clock pins  0       +-40 ps
 Every flop                  0       skew limit
-==========================  ======  =========
+==========================  ======  ==========
 
 Nominal insertion is the mean cclk arrival at the flops that carry no offset,
 late-derated, at the corner being judged. A group passes at a corner when the
