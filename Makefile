@@ -11,7 +11,7 @@ include scripts/checks.mk
 include scripts/scansim.mk
 include scripts/views.mk
 
-.PHONY: ci ci-parts bench-bad stopped-pin-bad selftest function early check-floorplan picture picture-final signoff clean
+.PHONY: ci ci-parts bench-bad stopped-pin-bad finish-bad selftest function early check-floorplan picture picture-final signoff clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration: function, then the flow through placement
@@ -22,12 +22,17 @@ include scripts/views.mk
 ci:
 	$(MAKE) --no-print-directory -j 3 ci-parts
 
-ci-parts: selftest function bench-bad xcheck xcheck-bad early check-floorplan stopped-pin-bad
+ci-parts: selftest function bench-bad xcheck xcheck-bad early check-floorplan stopped-pin-bad finish-bad
 
 # The final ECO's retry after a router stop on DRT-1231 (scripts/stopped_pin.sh)
 # must name the pin once and refuse any other stop.
 stopped-pin-bad:
 	tests/cases/stopped_pin_bad.sh build/stopped_pin_bad
+
+# The finish recipe, with a stand-in for the flow, must fail and write no
+# GDS when no final-ECO round ends met with no checker marker.
+finish-bad:
+	tests/cases/finish_stop_bad.sh build/finish_stop_bad
 
 # The east-port scoreboard must fail on a discarded TLP's line.
 bench-bad:

@@ -53,6 +53,8 @@ route: grt
 # 6_final.odb marks them done. Without it, every target that depends on
 # finish ran the swaps and the GDS again (run R7: seven times in make
 # signoff, each pass changing the database under the checks before it).
+# The finish stage's own GDS, written before the swaps, is removed first, so
+# that a final ECO that ends without a met round leaves no GDS at all.
 RKB_SWAPPED = $(RKB_RESULTS)/6_final.swapped
 # Rounds of the final ECO at most, each on the last one's routed database
 RKB_FINAL_ECO_ROUNDS ?= 4
@@ -60,11 +62,14 @@ RKB_FINAL_ECO_ROUNDS ?= 4
 finish: route
 	$(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) finish
 	if [ ! -e $(RKB_SWAPPED) ] || [ $(RKB_RESULTS)/6_final.odb -nt $(RKB_SWAPPED) ]; then \
+	  rm -f $(RKB_RESULTS)/6_final.gds && \
 	  $(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) run RUN_LOG_NAME_STEM=6_2_swap \
 	    RUN_SCRIPT=$(RKB_ROOT)/flow/final_swap_run.tcl && \
 	  rm -f $(RKB_RESULTS)/6_3_final_eco.markers $(RKB_RESULTS)/6_3_final_eco.routed \
-	    $(RKB_RESULTS)/6_3_final_eco.pins && \
+	    $(RKB_RESULTS)/6_3_final_eco.pins $(RKB_RESULTS)/6_3_final_eco.status && \
+	  met=0 && \
 	  for round in $$(seq 1 $(RKB_FINAL_ECO_ROUNDS)); do \
+	    rm -f $(RKB_RESULTS)/6_3_final_eco.status; \
 	    if ! $(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) run RUN_LOG_NAME_STEM=6_3_final_eco_$$round \
 	      RUN_SCRIPT=$(RKB_ROOT)/flow/final_eco_run.tcl; then \
 	      scripts/stopped_pin.sh $(RKB_LOGS)/6_3_final_eco_$$round.log \
@@ -73,11 +78,15 @@ finish: route
 	    fi; \
 	    $(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) run RUN_LOG_NAME_STEM=6_3_final_check_$$round \
 	      RUN_SCRIPT=$(RKB_ROOT)/flow/final_check_run.tcl || exit 1; \
-	    cat $(RKB_RESULTS)/6_3_final_eco.status; \
-	    if grep -q '^met' $(RKB_RESULTS)/6_3_final_eco.status; then break; fi; \
+	    cat $(RKB_RESULTS)/6_3_final_eco.status || exit 1; \
+	    if grep -q '^met' $(RKB_RESULTS)/6_3_final_eco.status && \
+	       [ ! -s $(RKB_RESULTS)/6_3_final_eco.markers ]; then \
+	      met=1; \
+	      break; \
+	    fi; \
 	  done && \
-	  if [ -s $(RKB_RESULTS)/6_3_final_eco.markers ]; then \
-	    echo "Markers of the router's checker left after the last round: $(RKB_RESULTS)/6_3_final_eco.markers"; \
+	  if [ $$met != 1 ]; then \
+	    echo "No final-ECO round ended met with no marker of the router's checker; no GDS is written"; \
 	    exit 1; \
 	  fi && \
 	  $(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) do-gds && \

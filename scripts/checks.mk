@@ -11,13 +11,22 @@ RKB_OPENROAD = openroad -exit -no_init -threads $(RKB_THREADS)
 # check-klayout step), which must not happen under a running sign-off.
 RKB_CHECK_DEPS ?= finish
 
+# Only a finish whose final ECO ended met touches the stamp. A failed one
+# leaves its last round's database and the flow's first GDS in place, so a
+# check that reads the final files without the finish target tests this
+# first.
+RKB_FINAL_MET = [ -e $(RKB_SWAPPED) ] && [ ! $(RKB_FINAL) -nt $(RKB_SWAPPED) ] || \
+  { echo "$(RKB_FINAL) is not the database of a final ECO that ended met: no newer $(RKB_SWAPPED), run 'make finish'" >&2; exit 1; }
+
 .PHONY: check-cells check-clock check-bad
 
 check-cells: $(RKB_CHECK_DEPS)
+	@$(RKB_FINAL_MET)
 	RKB_ODB=$(RKB_FINAL) $(RKB_OPENROAD) scripts/check_cells.tcl
 
 # Both corners run even when the first fails.
 check-clock: $(RKB_CHECK_DEPS)
+	@$(RKB_FINAL_MET)
 	status=0; \
 	for corner in slow fast; do \
 	  RKB_ODB=$(RKB_FINAL) RKB_CORNER=$$corner $(RKB_OPENROAD) scripts/check_clock.tcl || status=1; \

@@ -102,6 +102,129 @@ if {[info commands suppress_message] ne ""} {
   suppress_message STA 1212
 }
 
+# ----------------------------------------------------------------------------
+# Constraints of one mode against sign-off's (RKB_MODE)
+# ----------------------------------------------------------------------------
+
+# The SDC files of a mode, as the sign-off configuration lists them
+proc signoff_sdc {mode} {
+  exec python3 -c {
+import sys, tomllib
+modes = tomllib.load(open("signoff/rkb.toml", "rb"))["mode"]
+print(" ".join(next(entry["sdc"] for entry in modes if entry["name"] == sys.argv[1])))
+} $mode
+}
+
+# Commands of a written SDC, with continued lines joined
+proc sdc_commands {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  regsub -all {\\\n\s*} $text { } text
+  set commands {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "#*" $line] || [string match "current_design *" $line]} continue
+    lappend commands $line
+  }
+  return $commands
+}
+
+proc sdc_group {command} {
+  switch -glob -- [lindex [split $command] 0] {
+    create_clock - create_generated_clock - set_clock_* - set_propagated_clock { return clocks }
+    set_input_delay - set_output_delay                                        { return "port delays" }
+    set_false_path - set_multicycle_path - set_max_delay - set_min_delay -
+    set_disable_timing - group_path                                           { return exceptions }
+    set_case_analysis - set_logic_*                                           { return "case analysis" }
+    default                                                                   { return environment }
+  }
+}
+
+# {group {command count}}
+proc sdc_census {commands} {
+  set census {}
+  foreach command $commands {
+    dict update census [sdc_group $command] group {
+      dict incr group $command
+    }
+  }
+  return $census
+}
+
+# Commands of a group in one census that the other lacks, each as often as
+# it is short
+proc sdc_missing {census other group} {
+  set missing {}
+  if {![dict exists $census $group]} {
+    return {}
+  }
+  dict for {command count} [dict get $census $group] {
+    set found [expr {[dict exists $other $group $command] ? [dict get $other $group $command] : 0}]
+    for {set copy $found} {$copy < $count} {incr copy} {
+      lappend missing $command
+    }
+  }
+  return $missing
+}
+
+# Sign-off's constraints are read on the final database as write_views.tcl
+# reads them (slow corner, extracted tree) and written by the same command,
+# so the view must match them command for command. Only the slow corner is
+# compared: the view is written there, and a session at the fast corner can
+# refer the port budgets to another register.
+if {[info exists env(RKB_MODE)]} {
+  set mode $env(RKB_MODE)
+  set view sdc/$mode.sdc
+  if {$tool ne "openroad"} {
+    fail $view "the constraints are compared in openroad"
+    finish
+  }
+
+  define_corners slow
+  foreach library [flow_files SLOW_LIB_FILES] {
+    read_liberty -corner slow $library
+  }
+  read_db $env(RKB_RESULTS)/6_final.odb
+  read_spef -corner slow $env(RKB_RESULTS)/6_final.spef
+  set ::clock_tree_built 1
+  if {[catch {signoff_sdc $mode} sources] || ![llength $sources]} {
+    fail $view "no SDC of mode $mode in signoff/rkb.toml"
+    finish
+  }
+  foreach sdc $sources {
+    read_sdc $sdc
+  }
+  set reference $views/work/${mode}_signoff.sdc
+  write_sdc -no_timestamp $reference
+
+  set expected [sdc_census [sdc_commands $reference]]
+  set written  [sdc_census [sdc_commands $views/$view]]
+  if {![dict exists $expected clocks]} {
+    fail $view "sign-off's [join $sources] define no clock"
+    finish
+  }
+  set counts {}
+  foreach group {clocks "port delays" exceptions "case analysis" environment} {
+    set missing [sdc_missing $expected $written $group]
+    set extra   [sdc_missing $written $expected $group]
+    if {[llength $missing]} {
+      fail $view "$group: [llength $missing] of sign-off's missing, such as: [lindex $missing 0]"
+    }
+    if {[llength $extra]} {
+      fail $view "$group: [llength $extra] not in sign-off's, such as: [lindex $extra 0]"
+    }
+    if {[dict exists $expected $group]} {
+      set total [tcl::mathop::+ {*}[dict values [dict get $expected $group]]]
+      lappend counts "$group $total"
+    }
+  }
+  if {!$failed} {
+    pass $view "as sign-off reads [join $sources], commands: [join $counts {, }]"
+  }
+  finish
+}
+
 if {$tool eq "openroad"} {
 
   # --------------------------------------------------------------------------

@@ -11,6 +11,7 @@ SCAN_NETLIST ?= $(RKB_RESULTS)/6_final.v
 # ----------------------------------------------------------------------------
 
 scan-shift:
+	@$(RKB_FINAL_MET)
 	python3 scripts/scan_shift.py $(SCAN_NETLIST) --build build/scan
 
 scan-bad:

@@ -3,7 +3,7 @@
 # ============================================================================
 
 RKB_VIEWS       ?= $(RKB_WORK)/views
-RKB_VIEW_INPUTS  = $(addprefix $(RKB_RESULTS)/6_final.,odb gds spef v sdc)
+RKB_VIEW_INPUTS  = $(addprefix $(RKB_RESULTS)/6_final.,odb gds spef v)
 RKB_VIEW_FOLDERS = gds lef lib netlist spef sdc skew work
 RKB_VIEW_ENV     = RKB_RESULTS=$(RKB_RESULTS) RKB_VIEWS=$(RKB_VIEWS)
 
@@ -21,16 +21,20 @@ $(RKB_VIEW_INPUTS):
 # ----------------------------------------------------------------------------
 
 # The kit's extraction rules hold one RC corner, so the one SPEF serves the
-# SS and the FF views alike.
+# SS and the FF views alike. The constraints of each mode are written in a
+# session of their own, and each corner's model in another.
 views: $(RKB_VIEW_INPUTS)
+	@$(RKB_FINAL_MET)
 	rm -rf $(addprefix $(RKB_VIEWS)/,$(RKB_VIEW_FOLDERS) SHA256SUMS)
 	mkdir -p $(addprefix $(RKB_VIEWS)/,$(RKB_VIEW_FOLDERS))
 	cp $(RKB_RESULTS)/6_final.gds  $(RKB_VIEWS)/gds/sepiolite_rkb.gds
 	cp $(RKB_RESULTS)/6_final.v    $(RKB_VIEWS)/netlist/sepiolite_rkb.v
 	cp $(RKB_RESULTS)/6_final.spef $(RKB_VIEWS)/spef/sepiolite_rkb.spef
-	cp $(RKB_RESULTS)/6_final.sdc  $(RKB_VIEWS)/sdc/func.sdc
 	cp flow/skew_schedule.csv doc/skew_schedule.rst $(RKB_VIEWS)/skew/
 	$(RKB_VIEW_ENV) $(RKB_OPENROAD) scripts/write_views.tcl
+	for mode in func shift; do \
+	  $(RKB_VIEW_ENV) RKB_MODE=$$mode $(RKB_OPENROAD) scripts/write_views.tcl || exit 1; \
+	done
 	for corner in slow fast; do \
 	  $(RKB_VIEW_ENV) RKB_CORNER=$$corner $(RKB_OPENROAD) scripts/write_models.tcl || exit 1; \
 	  $(RKB_VIEW_ENV) RKB_CORNER=$$corner sta -no_init -exit scripts/compare_models.tcl || exit 1; \
@@ -41,13 +45,18 @@ views: $(RKB_VIEW_INPUTS)
 # Each view read back by the tool that uses it
 # ----------------------------------------------------------------------------
 
+# Each mode's constraints are also read as sign-off reads them, on the final
+# database, and compared with the written view.
 views-check:
 	status=0; \
 	RKB_VIEWS=$(RKB_VIEWS) $(RKB_OPENROAD) scripts/read_views.tcl || status=1; \
 	RKB_VIEWS=$(RKB_VIEWS) sta -no_init -exit scripts/read_views.tcl || status=1; \
+	for mode in func shift; do \
+	  $(RKB_VIEW_ENV) RKB_MODE=$$mode $(RKB_OPENROAD) scripts/read_views.tcl || status=1; \
+	done; \
 	klayout -zz -r scripts/read_gds.py -rd views=$(RKB_VIEWS) || status=1; \
 	exit $$status
 
 # Passes only when the check rejects each broken copy of the views.
 views-bad:
-	RKB_VIEWS=$(RKB_VIEWS) RKB_OPENROAD="$(RKB_OPENROAD)" tests/cases/views_bad.sh $(RKB_VIEWS)_bad
+	$(RKB_VIEW_ENV) RKB_OPENROAD="$(RKB_OPENROAD)" tests/cases/views_bad.sh $(RKB_VIEWS)_bad

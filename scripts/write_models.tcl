@@ -22,10 +22,12 @@ proc corner_libraries {corner} {
 # Constraints for the model
 # ----------------------------------------------------------------------------
 
-# write_timing_model counts a clock port's driving cell into every arc, and
-# the parent drives the clock pin itself, so the clock ports lose theirs.
-# Data inputs keep the port driver, which sets a realistic input slew.
-set file [open $results/6_final.sdc]
+# The functional view as written on the routed database (write_views.tcl),
+# so that the model and the hand-off constraints agree. write_timing_model
+# counts a clock port's driving cell into every arc, and the parent drives
+# the clock pin itself, so the clock ports lose theirs. Data inputs keep the
+# port driver, which sets a realistic input slew.
+set file [open $views/sdc/func.sdc]
 set lines [split [read $file] "\n"]
 close $file
 
@@ -34,6 +36,10 @@ foreach line $lines {
   if {[regexp {^create_clock .*\[get_ports \{(\S+)\}\]} $line -> port]} {
     lappend clock_ports $port
   }
+}
+if {![llength $clock_ports]} {
+  puts "FAIL  no clock on a port in $views/sdc/func.sdc"
+  exit 1
 }
 
 set kept  {}

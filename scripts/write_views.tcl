@@ -1,5 +1,5 @@
 # ============================================================================
-# write_views.tcl -- abstract, supply netlist and shift constraints
+# write_views.tcl -- abstract, supply netlist and mode constraints
 # ============================================================================
 
 set results $env(RKB_RESULTS)
@@ -28,6 +28,25 @@ foreach library [corner_libraries slow] {
 read_db $results/6_final.odb
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
+
+# ----------------------------------------------------------------------------
+# Constraints of one mode (RKB_MODE)
+# ----------------------------------------------------------------------------
+
+# The mode's constraints are read on the routed database, as sign-off reads
+# them, with the port budgets taken at the mean clock arrival of the
+# extracted tree, and written out flat. Each mode takes a session of its
+# own, because OpenSTA cannot replace an input delay that has a reference
+# pin. The flow's stage SDC must not stand in for the functional mode: it is
+# written at the clock tree stage, without the scan enable's case analysis
+# and with the budgets of the tree as first built.
+if {[info exists env(RKB_MODE)]} {
+  read_spef -corner slow $views/spef/sepiolite_rkb.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/$env(RKB_MODE).sdc
+  write_sdc -no_timestamp $views/sdc/$env(RKB_MODE).sdc
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # LEF abstract
@@ -118,15 +137,3 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 write_verilog -include_pwr_gnd -remove_cells $physical $views/netlist/sepiolite_rkb_pg.v
-
-# ----------------------------------------------------------------------------
-# Shift mode constraints
-# ----------------------------------------------------------------------------
-
-# The final stage writes the functional constraints only. The shift mode is
-# read on the routed database, with its port budgets taken at the mean clock
-# arrival of the extracted tree, and written out flat.
-read_spef -corner slow $views/spef/sepiolite_rkb.spef
-set ::clock_tree_built 1
-read_sdc constraints/shift.sdc
-write_sdc -no_timestamp $views/sdc/shift.sdc

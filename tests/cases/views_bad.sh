@@ -8,6 +8,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${1:?usage: views_bad.sh FOLDER}
 views=${RKB_VIEWS:?RKB_VIEWS names the built views}
+results=${RKB_RESULTS:?RKB_RESULTS names the final layout}
 openroad=${RKB_OPENROAD:-openroad -exit -no_init -threads 4}
 
 cd "$root"
@@ -39,18 +40,20 @@ truncate_view() {
 
 failures=0
 
-# Runs one case with the tool named; passes when the check fails on the view.
+# Runs one case with the tool named; passes when the check fails on the
+# view, with the detail given if any.
 expect_rejected() {
-  local name=$1 tool=$2 view=$3
+  local name=$1 tool=$2 view=$3 detail=${4:-}
   local target=$work/$name output status
   case $tool in
     openroad) output=$(RKB_VIEWS=$target $openroad scripts/read_views.tcl 2>&1) ;;
+    func)     output=$(RKB_VIEWS=$target RKB_RESULTS=$results RKB_MODE=func $openroad scripts/read_views.tcl 2>&1) ;;
     sta)      output=$(RKB_VIEWS=$target sta -no_init -exit scripts/read_views.tcl 2>&1) ;;
     klayout)  output=$(klayout -zz -r scripts/read_gds.py -rd views="$target" 2>&1) ;;
   esac
   status=$?
   grep -E "^(FAIL|ok) |VIEWS CHECK" <<< "$output"
-  if [ $status -ne 0 ] && grep -q "^FAIL  $view " <<< "$output"; then
+  if [ $status -ne 0 ] && grep -q "^FAIL  $view .*$detail" <<< "$output"; then
     echo "case $name: rejected as expected"
   else
     echo "case $name: NOT rejected (status $status)"
@@ -81,6 +84,34 @@ expect_rejected truncated_spef openroad spef/sepiolite_rkb.spef
 copy_views "$work/truncated_gds"
 truncate_view "$work/truncated_gds" gds/sepiolite_rkb.gds 1
 expect_rejected truncated_gds klayout gds/sepiolite_rkb.gds
+
+# Functional views that differ from sign-off's constraints in one command:
+# an input budget 1 ps longer, and the scan enable left free.
+edited() {
+  local name=$1
+  if cmp -s "$views/sdc/func.sdc" "$work/$name/sdc/func.sdc"; then
+    echo "case $name: the edit found nothing to change in sdc/func.sdc"
+    failures=$((failures + 1))
+    return 1
+  fi
+}
+
+copy_views "$work/moved_delay"
+rm "$work/moved_delay/sdc/func.sdc"
+awk '!moved && match($0, /^set_input_delay [0-9.]+ /) {
+       value = substr($0, 17, RLENGTH - 17)
+       if (value + 0 > 0) {
+         $0 = sprintf("set_input_delay %.4f %s", value + 1.0, substr($0, RLENGTH + 1))
+         moved = 1
+       }
+     }
+     { print }' "$views/sdc/func.sdc" > "$work/moved_delay/sdc/func.sdc"
+edited moved_delay && expect_rejected moved_delay func sdc/func.sdc "port delays"
+
+copy_views "$work/free_scan_enable"
+rm "$work/free_scan_enable/sdc/func.sdc"
+grep -v '^set_case_analysis 0 \[get_ports {scan_en}\]$' "$views/sdc/func.sdc" > "$work/free_scan_enable/sdc/func.sdc"
+edited free_scan_enable && expect_rejected free_scan_enable func sdc/func.sdc "case analysis"
 
 # The model's first constraint at ahb_hwdata[0] is moved by 1 ps, twice the
 # tolerance, so the comparison with the block must reject it.
