@@ -86,7 +86,8 @@
       "+test=reset_min",
       "+test=reset_min +seed=2",
       "+test=reset_sweep",
-      "+test=fence"
+      "+test=fence",
+      "+test=races"
     ]
   },
   "spec": "doc/interface.rst",

@@ -655,7 +655,7 @@ cclk alone     Every flop of the cclk domain is cleared: stream table, last comm
                decision, and every other one as discarded, so for a TLP decided in the
                last cycles before the reset either outcome can be reported. Beats of a
                TLP open at the reset are accepted and dropped once the link is up.
-               An AHB transfer whose request has already been sent to cclk ends
+               An AHB transfer whose request cclk took before the reset ends
                with OKAY, at the latest once the link is up again. Its ahb_hrdata is
                0 unless the read data reached hclk before the reset cleared it, which
                can end the transfer while cclk is still in reset, and no write

@@ -225,10 +225,20 @@ cclk to lclk   Reports with their commit bits               Gray-pointer FIFO in
 cclk to lclk   Admission tokens                             Pulse synchronizer
 hclk to cclk   Register request, held address and data      Pulse synchronizer, qualified data
 cclk to hclk   Acknowledge, held read data                  Pulse synchronizer, qualified data
+cclk to hclk   Register receipt toggle                      Two-flop synchronizer
 cclk to hclk   Interrupt                                    Two-flop synchronizer
 each pair      Link request and acknowledge                 Two-flop synchronizer
 pin to domain  Reset                                        Three-flop reset synchronizer
 =============  ===========================================  ====================================
+
+Held data of a qualified crossing is cleared by a reset only with its
+toggle, once the partner has dropped its link acknowledge, so it never
+changes while the toggle can still be taken. cclk flips the receipt toggle
+for every register request that it takes, no later than it drops its link
+request in a reset. An hclk transfer that sees the link fall with the receipt
+unchanged was lost in the reset and is sent again once the link is up; one
+whose receipt changed ends as the Interface Specification, section 12.3,
+gives.
 
 Every crossing path has a set_max_delay -ignore_clock_latency of at most
 0.889 ns and a set_false_path -hold. No clock group is declared.

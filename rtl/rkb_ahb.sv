@@ -5,6 +5,7 @@
 module rkb_ahb (
   input  logic        clk,
   input  logic        rst,
+  input  logic        hold_rst,
   input  logic        link_up,
 
   input  logic        ahb_hsel,
@@ -24,7 +25,8 @@ module rkb_ahb (
   output logic        req_write,
   output logic [31:0] req_wdata,
   input  logic        ack_pulse,
-  input  logic [31:0] ack_rdata
+  input  logic [31:0] ack_rdata,
+  input  logic        receipt_toggle
 );
 
   localparam logic [2:0] S_IDLE  = 3'd0;
@@ -36,6 +38,7 @@ module rkb_ahb (
 
   logic [2:0] state;
   logic       address_phase;
+  logic       receipt_sent;
 
   assign address_phase = ((state == S_IDLE) | (state == S_LAST)) &
                          ahb_hsel & ahb_hready & ahb_htrans[1];
@@ -65,9 +68,9 @@ module rkb_ahb (
             ahb_hrdata    <= req_write ? 32'd0 : ack_rdata;
           end
           else if (~link_up)
-            state <= S_LOST;
+            state <= (receipt_toggle != receipt_sent) ? S_LOST : S_DATA;
         end
-        // the cclk side was reset with the request in flight: end it empty
+        // the cclk side was reset after taking the request: end it empty
         S_LOST: begin
           if (link_up) begin
             state         <= S_IDLE;
@@ -98,14 +101,27 @@ module rkb_ahb (
     end
   end
 
-  // held address and data
+  // A request lost in a cclk reset leaves the receipt toggle as it was when
+  // sent, and is sent again once the link is up. The cclk side toggles the
+  // receipt no later than it drops its link request, so the toggle has
+  // passed its synchronizer by the cycle in which link_up is seen low.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
+      receipt_sent <= 1'b0;
+    else if (req_pulse)
+      receipt_sent <= receipt_toggle;
+  end
+
+  // Held address and data are cleared only with the request toggle
+  // (hold_rst), once cclk has dropped its acknowledge and can no longer take
+  // them on a toggle sent before an hclk reset.
+  always_ff @(posedge clk) begin
+    if (hold_rst) begin
       req_addr  <= 16'd0;
       req_write <= 1'b0;
       req_wdata <= 32'd0;
     end
-    else begin
+    else if (~rst) begin
       if (address_phase & (ahb_hsize == 3'd2)) begin
         req_addr  <= ahb_haddr;
         req_write <= ahb_hwrite;

@@ -6,6 +6,7 @@ module rkb_csr (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
+  input  logic         hold_rst,
 
   // request from hclk, held stable while the pulse crosses
   input  logic         req_pulse,
@@ -14,6 +15,7 @@ module rkb_csr (
   input  logic [31:0]  req_wdata,
   output logic         ack_pulse,
   output logic [31:0]  ack_rdata,
+  output logic         receipt_toggle,
 
   // keys
   output logic         key_cmd_valid,
@@ -92,7 +94,6 @@ module rkb_csr (
     if (rst) begin
       state       <= S_IDLE;
       ack_pulse   <= 1'b0;
-      ack_rdata   <= 32'd0;
       tc_op_valid <= 1'b0;
     end
     else begin
@@ -112,7 +113,6 @@ module rkb_csr (
           else begin
             state     <= S_IDLE;
             ack_pulse <= 1'b1;
-            ack_rdata <= write ? 32'd0 : read_value;
           end
         end
         default: begin
@@ -120,11 +120,31 @@ module rkb_csr (
             state       <= S_IDLE;
             tc_op_valid <= 1'b0;
             ack_pulse   <= 1'b1;
-            ack_rdata   <= 32'd0;
           end
         end
       endcase
     end
+  end
+
+  // Read data and the receipt toggle are cleared only once hclk has dropped
+  // its acknowledge (hold_rst), not at the first edge of a cclk reset: until
+  // then hclk can still take the data on a toggle sent before the reset, and
+  // it reads the receipt to tell a request taken here from one lost in the
+  // reset.
+  always_ff @(posedge clk) begin
+    if (hold_rst)
+      ack_rdata <= 32'd0;
+    else if (~rst & (state == S_EXECUTE) & ~tc_command)
+      ack_rdata <= write ? 32'd0 : read_value;
+    else if (~rst & (state == S_TABLE) & tc_op_done)
+      ack_rdata <= 32'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_rst)
+      receipt_toggle <= 1'b0;
+    else if (~rst & req_pulse)
+      receipt_toggle <= ~receipt_toggle;
   end
 
   assign tc_op_write = wdata[0];
@@ -225,7 +245,7 @@ module rkb_csr (
     read_value = 32'd0;
     case (addr)
       16'h0000: read_value = ID_VALUE;
-      16'h0004: read_value = {28'd0, (state == S_TABLE), drain_pending, key_busy, sweep_done};
+      16'h0004: read_value = {28'd0, (state == S_TABLE) | ~sweep_done, drain_pending, key_busy, sweep_done};
       16'h0008: read_value = {29'd0, irq_status};
       16'h000C: read_value = {29'd0, irq_enable};
       16'h0010: read_value = {24'd0, insecure};

@@ -161,12 +161,10 @@ module rkb_hold (
 
   assign abandon = rec_valid & ((rec_decided & ~rec_committed) | rec_aborted);
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      room_ok <= 1'b0;
-    else
-      room_ok <= (record_count < 5'd16) & ((9'd256 - (alloc_ptr - free_ptr)) >= ROOM_LINES);
-  end
+  // From the present count: a push in the previous edge is already seen, so
+  // a token is never granted on a record that has just been taken.
+  assign room_ok = ~rst & (record_count < 5'd16) &
+                   ((9'd256 - (alloc_ptr - free_ptr)) >= ROOM_LINES);
 
   // ==========================================================================
   // Committed lines to XTS, in record order

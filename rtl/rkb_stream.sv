@@ -101,7 +101,9 @@ module rkb_stream (
   logic             head_insecure;
   logic             head_stale;
   logic [1:0]       settle;
+  logic             head_set_event;
 
+  logic             head_aborted;
   logic             head_ready;
   logic             tag_match;
   logic             decide_now;
@@ -272,16 +274,23 @@ module rkb_stream (
     if (rst)
       insecure <= 8'd0;
     else
-      insecure <= (insecure | ((decide_valid & (decide_reason == REASON_TAG_FAIL)) ?
+      insecure <= (insecure | ((decide_valid & decide_log & (decide_reason == REASON_TAG_FAIL)) ?
                                (8'd1 << decide_ks[3:1]) : 8'd0)) & ~insecure_clear;
   end
+
+  // Only a load of the head's set or an enable of its stream restarts the
+  // settle count. head_ks lags a cycle after the head moves, while the count
+  // is restarted by the decision anyway, so the entry's own set is matched too.
+  assign head_set_event =
+    (set_loaded_valid & ((set_loaded_index == head_ks) | (set_loaded_index == entry_ks[head]))) |
+    set_clear[head_ks] | set_clear[entry_ks[head]] |
+    insecure_clear[head_ks[3:1]] | insecure_clear[entry_ks[head][3:1]];
 
   // stream checks of the head, registered, valid once the head has settled
   always_ff @(posedge clk) begin
     head_insecure <= insecure[head_ks[3:1]];
     head_stale    <= head_count <= last_count[head_ks];
-    if (rst | decide_now | decide_valid | set_loaded_valid | (set_clear != 16'd0) |
-        (insecure_clear != 8'd0))
+    if (rst | decide_now | decide_valid | head_set_event)
       settle <= 2'd2;
     else if (settle != 2'd0)
       settle <= settle - 2'd1;
@@ -293,11 +302,15 @@ module rkb_stream (
 
   assign tag_match = (s_now ^ head_expect) == '0;
 
+  // The hold unit marks every undecided record aborted in the edge that ends
+  // the abort's first cycle, so a head decided in that cycle is aborted too.
+  assign head_aborted = entry_aborted[head] | abort;
+
   always_comb begin
     head_ready = entry_valid[head] & (settle == 2'd0);
     if (~entry_skip[head])
       head_ready = head_ready & s_now_valid & (s_now_index == head) &
-                   (entry_aborted[head] | (entry_tag_valid[head] & entry_mask_valid[head]));
+                   (head_aborted | (entry_tag_valid[head] & entry_mask_valid[head]));
 
     reason_now = 4'd0;
     if (entry_skip[head])
@@ -313,8 +326,8 @@ module rkb_stream (
     else
       reason_now = entry_reason[head];
 
-    commit_now = (reason_now == 4'd0) & ~entry_aborted[head];
-    report_now = ~entry_aborted[head];
+    commit_now = (reason_now == 4'd0) & ~head_aborted;
+    report_now = ~head_aborted;
     decide_now = head_ready & ~rst & ~(report_now & done_full);
   end
 
@@ -332,7 +345,7 @@ module rkb_stream (
     if (decide_now) begin
       decide_seq       <= head_seq;
       decide_commit    <= commit_now;
-      decide_log       <= ~commit_now & ~entry_aborted[head];
+      decide_log       <= ~commit_now & ~head_aborted;
       decide_reason    <= reason_now;
       decide_ks        <= entry_ks[head];
       decide_requester <= entry_requester[head];

@@ -322,6 +322,8 @@ module sepiolite_rkb #(
   logic         c_ack_pulse;
   logic [31:0]  c_ack_rdata;
   logic         h_ack_pulse;
+  logic         c_receipt_toggle;
+  logic         h_receipt_toggle;
   logic         rmap_we;
   logic [4:0]   rmap_index;
   logic [31:0]  rmap_wdata;
@@ -806,25 +808,27 @@ module sepiolite_rkb #(
   // ==========================================================================
 
   rkb_ahb u_ahb (
-    .clk           (hclk),
-    .rst           (h_rst),
-    .link_up       (h_link_up),
-    .ahb_hsel      (ahb_hsel),
-    .ahb_haddr     (ahb_haddr),
-    .ahb_htrans    (ahb_htrans),
-    .ahb_hwrite    (ahb_hwrite),
-    .ahb_hsize     (ahb_hsize),
-    .ahb_hwdata    (ahb_hwdata),
-    .ahb_hready    (ahb_hready),
-    .ahb_hrdata    (ahb_hrdata),
-    .ahb_hreadyout (ahb_hreadyout),
-    .ahb_hresp     (ahb_hresp),
-    .req_pulse     (h_req_pulse),
-    .req_addr      (h_req_addr),
-    .req_write     (h_req_write),
-    .req_wdata     (h_req_wdata),
-    .ack_pulse     (h_ack_pulse),
-    .ack_rdata     (c_ack_rdata)
+    .clk            (hclk),
+    .rst            (h_rst),
+    .hold_rst       (h_rst & ~h_partner_acked),
+    .link_up        (h_link_up),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hrdata     (ahb_hrdata),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
+    .req_pulse      (h_req_pulse),
+    .req_addr       (h_req_addr),
+    .req_write      (h_req_write),
+    .req_wdata      (h_req_wdata),
+    .ack_pulse      (h_ack_pulse),
+    .ack_rdata      (c_ack_rdata),
+    .receipt_toggle (h_receipt_toggle)
   );
 
   rkb_pulse_sync u_request_sync (
@@ -845,16 +849,24 @@ module sepiolite_rkb #(
     .dst_pulse (h_ack_pulse)
   );
 
+  rkb_sync u_receipt_sync (
+    .clk (hclk),
+    .d   (c_receipt_toggle),
+    .q   (h_receipt_toggle)
+  );
+
   rkb_csr u_csr (
     .clk            (cclk),
     .rst            (c_rst),
     .scan_en        (scan_en),
+    .hold_rst       (c_rst & ~ch_partner_acked),
     .req_pulse      (c_req_pulse),
     .req_addr       (h_req_addr),
     .req_write      (h_req_write),
     .req_wdata      (h_req_wdata),
     .ack_pulse      (c_ack_pulse),
     .ack_rdata      (c_ack_rdata),
+    .receipt_toggle (c_receipt_toggle),
     .key_cmd_valid  (key_cmd_valid),
     .key_cmd_kind   (key_cmd_kind),
     .key_cmd_index  (key_cmd_index),

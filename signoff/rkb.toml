@@ -53,8 +53,8 @@ reason = "the AHB-Lite slave takes a transfer on ahb_htrans[1] alone, so SEQ and
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_acknowledge_sync.src_toggle", "u_csr.irq", "u_ingress.done_read_gray", "u_ingress.done_read_ptr[3]", "u_ingress.done_storage_write[3]", "u_ingress.done_write_gray", "u_link_lclk.ack", "u_request_sync.src_toggle", "u_token_sync.src_toggle", "u_xbuf.free_gray", "u_xbuf.free_ptr[7]", "u_xbuf.seen_gray", "u_xbuf.wr_ptr[7]", "u_xbuf.write_gray", "u_xbuf.write_ptr[7]"]
-reason = "Gray pointers of the crossing buffer and the report FIFO, pulse-synchronizer toggles, the link acknowledge and the interrupt, each into a two-flop synchronizer"
+from   = ["u_acknowledge_sync.src_toggle", "u_csr.irq", "u_csr.receipt_toggle", "u_ingress.done_read_gray", "u_ingress.done_read_ptr[3]", "u_ingress.done_storage_write[3]", "u_ingress.done_write_gray", "u_link_lclk.ack", "u_request_sync.src_toggle", "u_token_sync.src_toggle", "u_xbuf.free_gray", "u_xbuf.free_ptr[7]", "u_xbuf.seen_gray", "u_xbuf.wr_ptr[7]", "u_xbuf.write_gray", "u_xbuf.write_ptr[7]"]
+reason = "Gray pointers of the crossing buffer and the report FIFO, pulse-synchronizer toggles, the register receipt toggle, the link acknowledge and the interrupt, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -89,13 +89,13 @@ reason = "report FIFO word, read in lclk only below the synchronized write point
 scheme = "qualified"
 from   = ["u_ahb.req_write", "u_ahb.req_wdata", "u_ahb.req_addr"]
 to     = ["u_csr.write", "u_csr.rmap_wdata", "u_csr.addr"]
-reason = "register request held in hclk until acknowledged, taken in cclk on the synchronized request toggle"
+reason = "register request held in hclk until acknowledged, and through an hclk reset until cclk has dropped its link acknowledge, taken in cclk on the synchronized request toggle"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_csr.ack_rdata"]
 to     = ["u_ahb.ahb_hrdata"]
-reason = "read data held in cclk, taken in hclk on the synchronized acknowledge toggle"
+reason = "read data held in cclk until the next request, and through a cclk reset until hclk has dropped its link acknowledge, taken in hclk on the synchronized acknowledge toggle"
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -56,6 +56,32 @@ since the freeze, each with its reason:
   the record was then both committed and aborted, the counter unit abandoned
   its decryption and the XTS unit waited for its last line for ever, so 18
   committed lines never left. The run is now one of the bench's runs.
+* The stream unit treats its head as aborted in the first cycle of an lclk
+  link abort. Reason: bench test lclk_reset_decide, in which an lclk reset
+  about 43 ns after a MAC beat let the head be decided as a commit while
+  the hold unit aborted its record, so the west and east ports stopped.
+* The hold unit's room flag comes from the present record count and hold
+  pointers, not from a register of them. Reason: bench test record_limit,
+  in which a TLP that skipped GHASH took the 16th record and one more token
+  was granted, so a live record was overwritten and 8 committed lines
+  never left.
+* The insecure flag is set only by a logged TAG_FAIL decision. Reason:
+  bench test lclk_reset_insecure, in which an lclk reset after a bad MAC
+  beat marked the stream insecure with no log entry or count.
+* The settle count before a decision restarts only for a load of the
+  head's set or an enable of its stream. Reason: bench test
+  commit_latency, in which spare-set loads raised the commit latency to
+  150.9 to 152.0 cclk cycles.
+* cclk returns a receipt toggle for each register request, and the AHB
+  slave sends again a request that cclk did not take before a cclk reset.
+  Reason: bench test ahb_cclk_reset, in which a write about 8 ns after
+  cclk_rst_n fell ended with OKAY and no effect.
+* STATUS.tc_busy reads 1 during the table-cache sweep. Reason: bench test
+  status_sweep (STATUS read 0 during the sweep).
+* Held read data and held request data are cleared by a reset only with
+  their toggle's source, once the partner has dropped its link
+  acknowledge. Reason: a cclk reset could clear the read data while hclk
+  took it, so the crossing's waiver reason did not hold (crossing check).
 
 Closed: the specification, reference model, protocol models, RTL, bench (16
 runs, coverage 100% of lines and 99.86% of branches, mutants caught), the
