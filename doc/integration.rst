@@ -370,15 +370,17 @@ LEF abstract                       All           Outline, signal pins on M4 and 
                                                  and VSS straps as supply pins, and
                                                  obstructions on the layers the block uses
 Liberty timing model               SS, func      From write_timing_model on the final
-                                                 netlist with extracted parasitics
+                                                 netlist with extracted parasitics and the
+                                                 func SDC view, one corner a session
 Liberty timing model               FF, func      As above, at the fast corner
 Netlist                            All           Without power pins, for timing and simulation
 Netlist with power pins            All           With VDD and VSS connections, for LVS
 SPEF                               SS and FF     Extracted parasitics. The kit's extraction
                                                  rules hold one RC corner, so one extraction
                                                  serves both corners.
-SDC                                func, shift   The constraints of each mode, with the port
-                                                 delays referred to the mean arrival
+SDC                                func, shift   The constraints of each mode that sign-off
+                                                 reads, written on the final database, with
+                                                 the port delays referred to the mean arrival
 Skew schedule                      All           The cclk schedule in machine-readable form
                                                  and its document
 =================================  ============  ==============================================
