@@ -105,16 +105,37 @@ KSe.0 to KSe.2  +225.1 to +352.4   +5.2 to +89.7      +166.2 to +217.2   +11.1 t
 XB0 to XB3      +200.7 to +377.1   +37.6 to +64.9     +177.6 to +180.5   +12.2 to +13.6
 ==============  =================  =================  =================  ==============
 
-A later clock on a group moves slack from its read side to its input side
-and costs input hold at FF, and an earlier one does the reverse. The input
-side at SS is the smaller side of every group (+5.2 ps on key store 0 of
-engine 2, the least), so no group can be clocked later; an earlier clock
-would give its input side more setup at the cost of input hold at FF, which
-has 11.1 ps or more to spare after the ECO step's hold repair, and of read
-setup, which has 200 ps or more. No failing setup or hold class of run R6
-ends at a macro, so nothing is bought by either move: every group stays at
-nominal insertion, and no flop group is offset. Run R5's figures (before
-any routed hold repair: HB0 input hold -4.0 ps at FF) are in its record.
+A later clock on a group gives its input side (address, data and enable)
+more setup time and costs its input hold at FF, and it takes the same time
+from its read side. An earlier clock gives the read side more setup and
+costs input setup. The groups stay at nominal insertion for the following
+reasons:
+
+==============  ============================================================
+Group           Reason for nominal insertion
+==============  ============================================================
+HB0 to HB3      Input side +46.4 ps at SS and input hold +13.3 ps at FF.
+                A later clock would raise input setup but take input hold
+                toward the 0-ps limit, and the read side (+454.4 ps) needs
+                nothing
+TC0, TC1        Input side +71.5 ps, input hold +11.9 ps. As for HB, a
+                later clock would spend the smaller hold margin for setup
+                that is not short
+KSe.0 to KSe.2  Input side +5.2 ps (key store 0 of engine 2), the least of
+                any group, so a later clock would help its setup, but input
+                hold has only 11.1 ps at FF and the round-key paths close
+                without it
+XB0 to XB3      Input side +37.6 ps, input hold +12.2 ps. The write side is
+                on lclk and is not moved by a cclk offset
+==============  ============================================================
+
+An earlier clock on any group would take setup from the input side, which
+is the smaller side of every group. No failing setup or hold class of run
+R6 ends at a macro, so nothing is bought by either move, and no flop group
+is offset. These are run R6's figures; the layout of the present RTL has
+not yet been measured with scripts/macro_slacks.tcl. Run R5's figures
+(before any routed hold repair: HB0 input hold -4.0 ps at FF) are in its
+record.
 
 
 6. How the Flow Builds It
