@@ -87,22 +87,22 @@ write clocks of XB0 to XB3 are on lclk and are attached at nominal lclk
 insertion.
 
 
-5. Routed Slacks (Run R6)
-=========================
+5. Routed Slacks (Run R16)
+==========================
 
-The routed layout of run R6 after its ECO step (extracted parasitics,
-scripts/macro_slacks.tcl at SS and FF on the final database before the
-flavour swaps, which touch only egress cells) gives the following worst
-slack on each side of each group, over the macros of the group:
+The routed layout of run R16 (commit d056d9a) after its route stage and
+flavour swaps, before the final ECO (extracted parasitics,
+scripts/macro_slacks.tcl at SS and FF), gives the following worst slack
+on each side of each group, over the macros of the group:
 
 ==============  =================  =================  =================  ==============
 Group           Read setup,        Input setup,       Read hold,         Input hold,
                 SS (ps)            SS (ps)            FF (ps)            FF (ps)
 ==============  =================  =================  =================  ==============
-HB0 to HB3      +454.4 to +496.0   +46.4 to +59.7     +166.1 to +179.7   +13.3 to +15.7
-TC0, TC1        +268.4 to +284.9   +71.5 to +90.6     +175.5 to +180.1   +11.9 to +13.5
-KSe.0 to KSe.2  +225.1 to +352.4   +5.2 to +89.7      +166.2 to +217.2   +11.1 to +19.3
-XB0 to XB3      +200.7 to +377.1   +37.6 to +64.9     +177.6 to +180.5   +12.2 to +13.6
+HB0 to HB3      +432.5 to +474.3   +181.9 to +294.9   +171.5 to +185.5   +11.3 to +15.0
+TC0, TC1        +298.2 to +324.9   +215.9 to +225.1   +174.8 to +183.4   +5.8 to +13.8
+KSe.0 to KSe.2  +241.0 to +333.9   +42.1 to +138.1    +192.6 to +217.0   +9.4 to +16.5
+XB0 to XB3      +8.3 to +381.1     +53.0 to +120.8    +168.1 to +190.3   +11.9 to +14.4
 ==============  =================  =================  =================  ==============
 
 A later clock on a group gives its input side (address, data and enable)
@@ -114,28 +114,25 @@ reasons:
 ==============  ============================================================
 Group           Reason for nominal insertion
 ==============  ============================================================
-HB0 to HB3      Input side +46.4 ps at SS and input hold +13.3 ps at FF.
-                A later clock would raise input setup but take input hold
-                toward the 0-ps limit, and the read side (+454.4 ps) needs
-                nothing
-TC0, TC1        Input side +71.5 ps, input hold +11.9 ps. As for HB, a
-                later clock would spend the smaller hold margin for setup
-                that is not short
-KSe.0 to KSe.2  Input side +5.2 ps (key store 0 of engine 2), the least of
-                any group, so a later clock would help its setup, but input
-                hold has only 11.1 ps at FF and the round-key paths close
-                without it
-XB0 to XB3      Input side +37.6 ps, input hold +12.2 ps. The write side is
-                on lclk and is not moved by a cclk offset
+HB0 to HB3      Both setup sides have 180 ps or more, and input hold has
+                only 11.3 ps at FF, which a later clock would spend
+TC0, TC1        Both setup sides have 215 ps or more, and input hold has
+                only 5.8 ps at FF
+KSe.0 to KSe.2  Input setup has 42.1 ps (key store 0 of engine 2), so a
+                later clock would help it, but input hold has only 9.4 ps
+                at FF, and the round-key paths close without it
+XB0 to XB3      The read side of XB0 has 8.3 ps (to the stream unit's tag
+                compare), so an earlier clock would help it, but it would
+                take the same from XB0's input side (53.0 ps), the path
+                closes without it, and the write side on lclk is not moved
+                by a cclk offset
 ==============  ============================================================
 
-An earlier clock on any group would take setup from the input side, which
-is the smaller side of every group. No failing setup or hold class of run
-R6 ends at a macro, so nothing is bought by either move, and no flop group
-is offset. These are run R6's figures; the layout of the present RTL has
-not yet been measured with scripts/macro_slacks.tcl. Run R5's figures
-(before any routed hold repair: HB0 input hold -4.0 ps at FF) are in its
-record.
+No group can take an offset without spending the margin of another path
+that closes today, so no macro group or flop group is offset. On run R6,
+for the RTL of release 1.0, the input side was the smaller setup side of
+every group (+5.2 ps on key store 0 of engine 2, the least), with input
+hold +11.1 ps or more at FF, and no failing class ended at a macro.
 
 
 6. How the Flow Builds It

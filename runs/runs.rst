@@ -78,6 +78,10 @@ R15  b142754           release run (fb90082)  +5.9 (flow)   0.0           +6.7 (
                        retries, met, no
                        marker); SIGNOFF
                        PASS; release 1.0
+R16  d056d9a           release run (d056d9a)  +0.9 (flow,   --            +5.8 (flow,    0            0       --              r16_release.rst
+                       stopped in the final   swapped)                     swapped)
+                       ECO's round 1 by the
+                       session's end
 E3   b142754           finish stage and       -8.4          --            +6.1           --           1       --              e3_final_eco_check.rst
                        final ECO of 9599530
                        on R12's build,
@@ -171,7 +175,11 @@ of commit fb90082 with an empty build folder; its setup and hold
 figures are the flow's own on the final ECO's round 4, its cell area
 the cell check's, DRC round 4's route; its whole sign-off ended in
 SIGNOFF PASS (setup +5.9 ps at SS, hold +2.0 ps at FF), and it is
-release 1.0. Trial E3 is the finish stage and the
+release 1.0. Run R16 is make signoff on a clean clone of commit
+d056d9a with an empty build folder, stopped in the final ECO's first
+round when the working session ended; its setup and hold figures are
+the flow's own on the extraction of the swapped database, its overflow
+the global route's and its DRC the route stage's second route. Trial E3 is the finish stage and the
 final ECO of commit 9599530 run in R12's build; its figures are round
 1's, on the flow's extraction after the route, and its DRC the one
 violation that round 1's router reported.
