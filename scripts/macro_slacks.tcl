@@ -19,7 +19,10 @@ proc worst {paths} {
 }
 
 proc show {value} {
-  expr {$value eq "" ? "--" : [format "%+.1f" $value]}
+  if {$value eq ""} {
+    return "--"
+  }
+  return [format "%+.1f" $value]
 }
 
 # Read side: paths launched by the macro. Input side: paths that end at its
