@@ -87,22 +87,24 @@ write clocks of XB0 to XB3 are on lclk and are attached at nominal lclk
 insertion.
 
 
-5. Routed Slacks (Run R16)
+5. Routed Slacks (Run R17)
 ==========================
 
-The routed layout of run R16 (commit d056d9a) after its route stage and
-flavour swaps, before the final ECO (extracted parasitics,
-scripts/macro_slacks.tcl at SS and FF), gives the following worst slack
-on each side of each group, over the macros of the group:
+The final layout of run R17 (commit d8654bb, whose RTL and flow are
+those of d056d9a and 484d48c), after the final ECO, with extracted
+parasitics (scripts/macro_slacks.tcl at SS and FF), gives the following
+worst slack on each side of each group, over the macros of the group.
+The input side of XB0 to XB3 takes their lclk write pins and their cclk
+read address together; the script does not split the two:
 
 ==============  =================  =================  =================  ==============
 Group           Read setup,        Input setup,       Read hold,         Input hold,
                 SS (ps)            SS (ps)            FF (ps)            FF (ps)
 ==============  =================  =================  =================  ==============
-HB0 to HB3      +432.5 to +474.3   +181.9 to +294.9   +171.5 to +185.5   +11.3 to +15.0
-TC0, TC1        +298.2 to +324.9   +215.9 to +225.1   +174.8 to +183.4   +5.8 to +13.8
-KSe.0 to KSe.2  +241.0 to +333.9   +42.1 to +138.1    +192.6 to +217.0   +9.4 to +16.5
-XB0 to XB3      +8.3 to +381.1     +53.0 to +120.8    +168.1 to +190.3   +11.9 to +14.4
+HB0 to HB3      +449.6 to +475.5   +159.3 to +287.5   +181.8 to +194.7   +11.0 to +14.9
+TC0, TC1        +300.5 to +331.3   +200.5 to +206.9   +175.8 to +189.6   +9.6 to +12.9
+KSe.0 to KSe.2  +208.0 to +350.3   +43.5 to +110.4    +192.7 to +217.3   +8.6 to +21.4
+XB0 to XB3      +121.2 to +458.2   +14.2 to +97.2     +166.4 to +191.4   +12.0 to +13.1
 ==============  =================  =================  =================  ==============
 
 A later clock on a group gives its input side (address, data and enable)
@@ -114,18 +116,17 @@ reasons:
 ==============  ============================================================
 Group           Reason for nominal insertion
 ==============  ============================================================
-HB0 to HB3      Both setup sides have 180 ps or more, and input hold has
-                only 11.3 ps at FF, which a later clock would spend
-TC0, TC1        Both setup sides have 215 ps or more, and input hold has
-                only 5.8 ps at FF
-KSe.0 to KSe.2  Input setup has 42.1 ps (key store 0 of engine 2), so a
-                later clock would help it, but input hold has only 9.4 ps
+HB0 to HB3      Both setup sides have 159 ps or more, and input hold has
+                only 11.0 ps at FF, which a later clock would spend
+TC0, TC1        Both setup sides have 200 ps or more, and input hold has
+                only 9.6 ps at FF
+KSe.0 to KSe.2  Input setup has 43.5 ps (key store 0 of engine 0), so a
+                later clock would help it, but input hold has only 8.6 ps
                 at FF, and the round-key paths close without it
-XB0 to XB3      The read side of XB0 has 8.3 ps (to the stream unit's tag
-                compare), so an earlier clock would help it, but it would
-                take the same from XB0's input side (53.0 ps), the path
-                closes without it, and the write side on lclk is not moved
-                by a cclk offset
+XB0 to XB3      Input setup of XB0 has 14.2 ps at SS. A cclk offset moves
+                only the read clock, so a later one could help only the
+                read address, and it would spend input hold (12.0 ps at
+                FF) and read setup (121.2 ps); the path closes without it
 ==============  ============================================================
 
 No group can take an offset without spending the margin of another path

@@ -82,6 +82,12 @@ R16  d056d9a           release run (d056d9a)  +0.9 (flow,   --            +5.8 (
                        stopped in the final   swapped)                     swapped)
                        ECO's round 1 by the
                        session's end
+R17  d8654bb           release run (d8654bb)  +5.0 (flow,   --            +8.1 (flow,    0            0       --              r17_release.rst
+                       to the final ECO's     final ECO)                   final ECO)
+                       round 1 (met, no
+                       marker); sign-off not
+                       ended at the
+                       session's end
 E3   b142754           finish stage and       -8.4          --            +6.1           --           1       --              e3_final_eco_check.rst
                        final ECO of 9599530
                        on R12's build,

@@ -28,21 +28,26 @@ ps at TT, IR drop 1.23% VDD and 2.24% VSS, power 143.4 mW), the rtl check
 run on its own passed, and every project check passed. The hand-off views
 were built from its layout.
 
-**The RTL on main is not yet laid out to sign-off.** Commit d056d9a
+**The RTL on main is laid out but not yet signed off.** Commit d056d9a
 mends seven faults of release 1.0's RTL (listed below, with a bench test
 for each that fails on fb90082's RTL), commit 484d48c makes the finish
 stage fail unless a final-ECO round ends met with no marker of the
 router's checker and writes the hand-off SDC and models from the
-constraints that sign-off reads. Run R16 (runs/r16_release.rst), `make
-signoff` of a clean clone of d056d9a, was stopped in the final ECO's
-first round by the end of the working session, because its route stage
-took 2 h 22 min against R15's 1 h 6 min (0 router violations, setup +0.9
-ps at SS and hold +5.8 ps at FF after the swaps, latest cclk arrival
-315.4 ps). So the layout figures in
-the table below, the integration notes and the skew schedule are
-release 1.0's (run R15), not those of the present RTL, except the skew
-schedule's macro slacks, which are R16's routed database before the final
-ECO, and the views of the present RTL have not been built.
+constraints that sign-off reads. Run R17 (runs/r17_release.rst), `make
+signoff` of a clean clone of d8654bb (that RTL and flow), built the final
+layout: the final ECO's first round ended met (setup +5.0 ps at SS, hold
++8.1 ps at FF, no slew pin, no checker marker), and the project's cell,
+clock, scan-shift and four-state checks and the rtl check run on its own
+passed; `make views` built the views (model comparison passes at SS and
+FF). **Its whole sign-off had not ended when the working session had to
+land, so there is no verdict:** 19 checks had passed (slack 36 of 36,
+electrical, ir, lvs, crossings among them) and drc, routing, clocks and
+the rest had not reported. What stops it is time: the flow needs about
+6 h 10 min from a clean checkout to a verdict (route stage 2 h 24 min).
+The skew schedule's section 5 gives R17's final slacks; the other layout
+figures in the table below and in the integration notes are release
+1.0's (run R15) unless a row names R17. views-check and views-bad were
+not run on R17's views.
 
 The flow's ECO steps (the route stage's ECO, the flavour swaps and the
 final ECO's rounds) are general scripts in flow/ that run in every build;
@@ -96,14 +101,13 @@ Closed: the specification, reference model, protocol models, RTL, bench
 (12 runs, among them races, which runs the six tests of the changes above in
 turn; coverage 100% of lines and branches, mutants 29 of 30 and 19 of 20
 caught, on d056d9a), the constraints of both modes and the clock-domain
-crossings. Release 1.0's layout is closed; the present RTL's is open.
+crossings. Release 1.0's layout is closed; the present RTL's layout is built (run R17) but has no sign-off verdict.
 
 Open:
 
-* `make signoff` of the present RTL to SIGNOFF PASS, then its views, and
-  the README, integration notes and skew schedule made true of that
-  layout (the skew schedule's section 5 gives R16's slacks before the
-  final ECO).
+* `make signoff` of the present RTL to SIGNOFF PASS (run R17 built the
+  layout and passed 19 checks before the session ended), views-check on
+  its views, and the integration notes' figures made true of that layout.
 * The router's DRT-1231 stops in the final ECO's detailed route (at the
   SE pin of a scan flop on a held scan-enable net) are retried, not
   removed: the flow routes the named pin's net again in the next round.
