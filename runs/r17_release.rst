@@ -84,9 +84,22 @@ at 12:21. **It had not ended when the working session had to land, at
 13:12, so run R17 has no verdict.** By then these checks had passed:
 size, structure, design, bench (17 of 17), placement, grid, coverage,
 equiv, power, lvs, crossings, gatesim, macros, ir, electrical,
-parasitics, slack (36 of 36), corners and mutants; lock, frozen,
-antenna and rebuilt were not applicable; drc, routing, clocks, rtl
-(within the whole run) and the rest had not reported.
+parasitics, slack (36 of 36), corners and mutants, then drc; lock, frozen,
+antenna and rebuilt were not applicable; routing, clocks and the rest
+had not reported. **rtl failed within the whole run**, so the whole run
+cannot end in SIGNOFF PASS, while the rtl check run on its own beside it
+on the same netlist passed (7 of 7 items):
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 2964 s
+           fail registers: 1159 of 19595 registers' next states differ from the RTL: u_link_lclk.u_sync.meta, u_ctr.q_decrypt[0], u_ctr.q_decrypt[1], u_ctr.q_decrypt[2], u_ctr.q_decrypt[3] and 1154 more
+           note: 392 registers of the RTL have no partner: u_pool.g_engine[0].u_engine.round_macro_q[0], u_pool.g_engine[1].u_engine.round_macro_q[0], u_pool.g_engine[2].u_engine.round_macro_q[0], result_reason[1], u_ingress.xb_room[1] and 387 more
+           note: 2 registers of the final netlist have no partner: u_link_lclk.u_sync.meta[0], u_link_lclk.u_sync.meta[1]
+
+Run R8's netlist gave the same split (1,157 to 1,159 registers in the
+whole run, a pass alone); run R15's passed both ways. Its cause was not
+studied in this session.
 
 Port and macro slacks on the final database (scripts/port_slacks.tcl
 and scripts/macro_slacks.tcl, func constraints, extracted): worst

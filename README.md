@@ -40,9 +40,14 @@ layout: the final ECO's first round ended met (setup +5.0 ps at SS, hold
 clock, scan-shift and four-state checks and the rtl check run on its own
 passed; `make views` built the views (model comparison passes at SS and
 FF). **Its whole sign-off had not ended when the working session had to
-land, so there is no verdict:** 19 checks had passed (slack 36 of 36,
-electrical, ir, lvs, crossings among them) and drc, routing, clocks and
-the rest had not reported. What stops it is time: the flow needs about
+land, so there is no verdict, and it cannot be SIGNOFF PASS:** 20 checks
+had passed (slack 36 of 36, electrical, ir, lvs, drc, crossings among
+them), routing, clocks and the rest had not reported, and **rtl failed
+within the whole run** (1,159 of 19,595 registers' next states differ,
+the first u_link_lclk.u_sync.meta, and 392 RTL registers unpaired) while
+the same check run on its own on the same netlist passed 7 of 7 items.
+Run R8's netlist gave the same split (1,157 to 1,159 registers); its
+cause is not known. What stops it is time: the flow needs about
 6 h 10 min from a clean checkout to a verdict (route stage 2 h 24 min).
 The skew schedule's section 5 gives R17's final slacks; the other layout
 figures in the table below and in the integration notes are release
