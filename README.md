@@ -111,7 +111,7 @@ crossings. Release 1.0's layout is closed; the present RTL's layout is built (ru
 Open:
 
 * `make signoff` of the present RTL to SIGNOFF PASS (run R17 built the
-  layout and passed 19 checks before the session ended), views-check on
+  layout; 20 sign-off checks passed, rtl failed within the whole run and passed alone, and the rest had not reported when the session ended), views-check on
   its views, and the integration notes' figures made true of that layout.
 * The router's DRT-1231 stops in the final ECO's detailed route (at the
   SE pin of a scan flop on a held scan-enable net) are retried, not
