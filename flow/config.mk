@@ -176,3 +176,13 @@ export RKB_FINAL_HOLD_MARGIN = 5
 # Setup margin in ps for the same step: the changed nets are repaired on a
 # placement estimate and routed after it.
 export RKB_FINAL_SETUP_MARGIN = 5
+
+# Clock-pin edge at TT (Design Specification, clocking: at most 60 ps at a
+# register or macro clock pin). The final ECO's rounds are judged at SS and
+# FF, so a step of its own reads the TT corner alone after each round
+# (flow/clock_pins_run.tcl): a round is met only with no clock pin over the
+# limit, and the next round sizes up the leaf driver of every pin over the
+# target. Run R17's final layout had 3 pins of one ICGx4 gate copy (17
+# log-entry flops) at 60.4 to 60.5 ps.
+export RKB_CLOCK_PIN_EDGE_LIMIT  = 60
+export RKB_CLOCK_PIN_EDGE_TARGET = 56

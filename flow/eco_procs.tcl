@@ -115,6 +115,37 @@ proc rkb_resize_late_clock_buffers {window} {
   utl::info FLW 991 "[dict size $buffers] clock buffers above the latest sinks; $resized resized for their routed load."
   return $resized
 }
+
+# Puts in the master named for each instance in FILE ("instance master" a
+# line, flow/clock_pins_run.tcl). No file or an empty one resizes nothing;
+# an instance that the database does not hold stops the step.
+proc rkb_resize_listed_clock_drivers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set f [open $file]
+  set lines [split [read $f] "\n"]
+  close $f
+  set resized 0
+  foreach line $lines {
+    # Names keep the database's escapes, so the line is split, not read as
+    # a list.
+    set fields [split [string trim $line] " "]
+    if {[llength $fields] != 2} {
+      continue
+    }
+    lassign $fields name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 925 "$file names $name, which the database does not hold."
+    }
+    utl::info FLW 926 "Clock driver $name: [[$inst getMaster] getName] -> $master for its clock-pin edges at TT."
+    replace_cell [sta::find_instance $name] $master
+    incr resized
+  }
+  return $resized
+}
 # ----------------------------------------------------------------------------
 # Slew: nets that the resizer leaves over the limit
 # ----------------------------------------------------------------------------

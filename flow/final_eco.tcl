@@ -91,7 +91,10 @@ source $::env(RKB_FLOW)/eco_procs.tcl
 # other changes that trial E2 tried here (late sinks' buffers sized up,
 # leaf-balance delay buffers taken out) moved the routed clock too far
 # from its estimate (runs/e1_final_eco_trials.rst), and are not made.
-if {[rkb_resize_late_clock_buffers 10.0] > 0} {
+# Leaf clock drivers whose sinks the last TT reading found over the
+# clock-pin edge target (flow/clock_pins_run.tcl) go one size up.
+set clock_resized [rkb_resize_listed_clock_drivers $::env(RESULTS_DIR)/6_3_final_eco.clock_drivers]
+if {[rkb_resize_late_clock_buffers 10.0] + $clock_resized > 0} {
   estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef

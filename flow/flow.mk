@@ -54,7 +54,10 @@ route: grt
 # finish ran the swaps and the GDS again (run R7: seven times in make
 # signoff, each pass changing the database under the checks before it).
 # The finish stage's own GDS, written before the swaps, is removed first, so
-# that a final ECO that ends without a met round leaves no GDS at all.
+# that a final ECO that ends without a met round leaves no GDS at all. The
+# clock-pin edges at TT are read before the first round and after each
+# (flow/clock_pins_run.tcl): a round sizes up the leaf drivers that the last
+# reading named, and is met only with no clock pin over the limit.
 RKB_SWAPPED = $(RKB_RESULTS)/6_final.swapped
 # Rounds of the final ECO at most, each on the last one's routed database
 RKB_FINAL_ECO_ROUNDS ?= 4
@@ -66,7 +69,10 @@ finish: route
 	  $(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) run RUN_LOG_NAME_STEM=6_2_swap \
 	    RUN_SCRIPT=$(RKB_ROOT)/flow/final_swap_run.tcl && \
 	  rm -f $(RKB_RESULTS)/6_3_final_eco.markers $(RKB_RESULTS)/6_3_final_eco.routed \
-	    $(RKB_RESULTS)/6_3_final_eco.pins $(RKB_RESULTS)/6_3_final_eco.status && \
+	    $(RKB_RESULTS)/6_3_final_eco.pins $(RKB_RESULTS)/6_3_final_eco.status \
+	    $(RKB_RESULTS)/6_3_final_eco.clock_drivers $(RKB_RESULTS)/6_3_final_eco.clock_pins && \
+	  $(RKB_ORFS) run RUN_LOG_NAME_STEM=6_3_clock_pins_0 \
+	    RUN_SCRIPT=$(RKB_ROOT)/flow/clock_pins_run.tcl && \
 	  met=0 && \
 	  for round in $$(seq 1 $(RKB_FINAL_ECO_ROUNDS)); do \
 	    rm -f $(RKB_RESULTS)/6_3_final_eco.status; \
@@ -78,15 +84,19 @@ finish: route
 	    fi; \
 	    $(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) run RUN_LOG_NAME_STEM=6_3_final_check_$$round \
 	      RUN_SCRIPT=$(RKB_ROOT)/flow/final_check_run.tcl || exit 1; \
-	    cat $(RKB_RESULTS)/6_3_final_eco.status || exit 1; \
+	    rm -f $(RKB_RESULTS)/6_3_final_eco.clock_pins; \
+	    $(RKB_ORFS) run RUN_LOG_NAME_STEM=6_3_clock_pins_$$round \
+	      RUN_SCRIPT=$(RKB_ROOT)/flow/clock_pins_run.tcl || exit 1; \
+	    cat $(RKB_RESULTS)/6_3_final_eco.status $(RKB_RESULTS)/6_3_final_eco.clock_pins || exit 1; \
 	    if grep -q '^met' $(RKB_RESULTS)/6_3_final_eco.status && \
+	       grep -q '^met' $(RKB_RESULTS)/6_3_final_eco.clock_pins && \
 	       [ ! -s $(RKB_RESULTS)/6_3_final_eco.markers ]; then \
 	      met=1; \
 	      break; \
 	    fi; \
 	  done && \
 	  if [ $$met != 1 ]; then \
-	    echo "No final-ECO round ended met with no marker of the router's checker; no GDS is written"; \
+	    echo "No final-ECO round ended met, with no marker of the router's checker and no clock pin over the clock-pin edge limit at TT; no GDS is written"; \
 	    exit 1; \
 	  fi && \
 	  $(RKB_ORFS) NUM_CORES=$(RKB_ROUTE_THREADS) do-gds && \

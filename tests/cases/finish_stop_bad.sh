@@ -25,10 +25,12 @@ unset MAKEFLAGS MFLAGS MAKELEVEL
 # ----------------------------------------------------------------------------
 
 # It logs each target, writes the files that the finish recipe reads, and
-# plays one of four endings of the final ECO's rounds:
+# plays one of five endings of the final ECO's rounds:
 #   stopped    every round stops on DRT-1231, each at a new pin
 #   missed     every round routes and ends missed
 #   marked     every round ends met, but the checker leaves markers
+#   edges      every round ends met with no marker, but a clock pin stays
+#              over the clock-pin edge limit at TT
 #   recovered  round 1 stops, round 2 ends met with no marker
 cat > "$work/orfs_stand_in.sh" <<'STAND_IN'
 #!/usr/bin/env bash
@@ -78,6 +80,14 @@ case $target:$stem in
       : > "$results/6_3_final_eco.markers"
     fi
     ;;
+  run:6_3_clock_pins_*)
+    verdict=met
+    if [ "$RKB_STAND_IN_CASE" = edges ]; then
+      verdict=missed
+    fi
+    echo "$verdict clock pins over 60 ps at TT 1 largest 60.5 ps at u_log/q\$_DFF_P_/CLK" > "$results/6_3_final_eco.clock_pins"
+    : > "$results/6_3_final_eco.clock_drivers"
+    ;;
   do-gds:)
     touch "$results/6_final.gds"
     ;;
@@ -109,7 +119,7 @@ run_finish() {   # run_finish CASE
 only_finish_targets() {   # only_finish_targets CASE
   local calls=$work/$1/calls.txt
   [ -s "$calls" ] && [ "$(head -n 1 "$calls")" = "finish " ] &&
-    ! grep -qvE '^(finish |run 6_2_swap|run 6_3_final_(eco|check)_[0-9]+|do-gds )$' "$calls"
+    ! grep -qvE '^(finish |run 6_2_swap|run 6_3_final_(eco|check)_[0-9]+|run 6_3_clock_pins_[0-9]+|do-gds )$' "$calls"
 }
 
 # LAST_STEP must have run, so that the refusal is the recipe's verdict.
@@ -138,6 +148,7 @@ expect_refused() {   # expect_refused CASE LAST_STEP
 expect_refused stopped "6_3_final_eco_$rounds"
 expect_refused missed  "6_3_final_check_$rounds"
 expect_refused marked  6_3_final_check_1
+expect_refused edges   "6_3_clock_pins_$rounds"
 
 # The good ending shows that the stand-in reaches the GDS step at all.
 run_finish recovered
@@ -156,4 +167,4 @@ if [ $failures -ne 0 ]; then
   echo "TEST FAIL: $failures endings of the final ECO misjudged by the finish recipe"
   exit 1
 fi
-echo "TEST PASS: finish fails unless a final ECO round ends met with no marker"
+echo "TEST PASS: finish fails unless a final ECO round ends met with no marker and no clock pin over the limit at TT"
