@@ -65,11 +65,13 @@ check-floorplan: place
 RKB_SIGNOFF_JOBS ?= 10
 
 #
-# The rtl check gave different verdicts on run R8's final netlist: it
-# failed in three whole runs (1,157 to 1,159 registers unmatched or
-# differing) and passed when run on its own (7 of 7 items). On run R9's
-# netlist it passed both ways. Both are run: the check on its own beside
-# the rest, and make signoff fails unless it prints PASS for rtl there too.
+# The rtl check gives different verdicts on one final netlist: on runs R8
+# and R17 it failed in every whole run (1,157 to 1,159 registers unmatched
+# or differing; patience 4, 8 or 12) and passed every time it ran on its
+# own (7 of 7 items); on runs R9 and R15 it passed both ways. The failure
+# stands as a 'tool:' row in signoff/pending. Both are run: the check on
+# its own beside the rest, and make signoff fails unless it prints PASS
+# for rtl there.
 signoff: finish
 	status=0; \
 	mkdir -p $(SIGNOFF_OUT); \
