@@ -672,6 +672,17 @@ proc rkb_check_boxes {boxes report} {
   return [dict keys $markers]
 }
 
+# Names of the cells of the dict 'cells' among a marker's sources
+proc rkb_marker_cells {marker cells} {
+  set names {}
+  foreach src [regexp -all -inline {\S+} [lindex $marker 1]] {
+    if {[string match inst:* $src] && [dict exists $cells [string range $src 5 end]]} {
+      lappend names [string range $src 5 end]
+    }
+  }
+  return $names
+}
+
 # Names of the nets among a marker's sources
 proc rkb_marker_nets {marker} {
   set nets {}
@@ -691,10 +702,17 @@ proc rkb_marker_nets {marker} {
 # of line and width markers within one net's own wires, where sign-off's
 # drc check passed), against 117 between two nets and 5 between a net and
 # a cell, and none that names two nets is a short.
-proc rkb_markers_on {markers nets} {
+proc rkb_markers_on {markers nets {cells {}}} {
   set on {}
   foreach m $markers {
     if {[llength [regexp -all -inline {\S+} [lindex $m 1]]] < 2} {
+      continue
+    }
+    # A marker between a changed cell and another object counts: run R18's
+    # round 1 put in an ICGx5 for an ICGx4 whose inside shorted on M2 with
+    # u_log/net18167, held through the route, and only sign-off's lvs saw it.
+    if {[llength [rkb_marker_cells $m $cells]] > 0} {
+      lappend on $m
       continue
     }
     foreach name [rkb_marker_nets $m] {
@@ -885,7 +903,7 @@ proc rkb_merge_boxes_tight {boxes} {
 # margin) and around the wide segments of the dict 'wide' (the nets with a
 # non-default rule), between two objects, one of them a net of either
 # dict; the others found in the boxes are counted in the log.
-proc rkb_routed_markers {nets report {wide {}}} {
+proc rkb_routed_markers {nets report {wide {}} {cells {}}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set boxes {}
   dict for {name net} $nets {
@@ -894,6 +912,12 @@ proc rkb_routed_markers {nets report {wide {}}} {
       lappend boxes $box
     }
   }
+  # and the outline of each changed cell, grown by 1 um as the nets' boxes
+  dict for {name inst} $cells {
+    set b [$inst getBBox]
+    lappend boxes [list [expr {[$b xMin] - $dbu}] [expr {[$b yMin] - $dbu}] \
+                        [expr {[$b xMax] + $dbu}] [expr {[$b yMax] + $dbu}]]
+  }
   # The trunk's segments join, and merged as the others they would make one
   # box of the whole die: the router's checker on the whole die took more
   # than 24 GB on run R13's database. Two of their boxes are merged only
@@ -901,7 +925,7 @@ proc rkb_routed_markers {nets report {wide {}}} {
   set boxes [concat [rkb_merge_boxes $boxes] [rkb_merge_boxes_tight [rkb_wide_boxes $wide $dbu]]]
   set nets [dict merge $wide $nets]
   set all [rkb_check_boxes $boxes $report]
-  set on [rkb_markers_on $all $nets]
+  set on [rkb_markers_on $all $nets $cells]
   utl::info FLW 956 "The router's checker on [llength $boxes] boxes around [dict size $nets] routed nets: [llength $on] markers on those nets, [expr {[llength $all] - [llength $on]}] others."
   foreach m [lrange $on 0 19] {
     utl::info FLW 957 "  [lindex $m 0] on [lindex $m 2] at [lindex $m 3]: [lindex $m 1]"
@@ -920,6 +944,26 @@ proc rkb_route_held {block touched report} {
   rkb_release_wires $held_nets
   rkb_require_wired $block
   rkb_require_connected [dict values $touched]
+}
+
+# Instance names of a file, one to a line, as a dict name -> instance; a
+# name that the database does not hold stops the step.
+proc rkb_read_inst_names {block file} {
+  set insts [dict create]
+  set f [open $file]
+  foreach name [split [read $f] "\n"] {
+    if {$name eq ""} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      close $f
+      utl::error FLW 939 "$file names cell $name, which the database does not hold."
+    }
+    dict set insts $name $inst
+  }
+  close $f
+  return $insts
 }
 
 # Names of a file, one to a line, as a dict name -> net; a name that the

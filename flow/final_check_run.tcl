@@ -21,6 +21,11 @@ if {![file exists $routed_file]} {
   utl::error FLW 948 "$routed_file is missing: the round wrote no list of routed nets."
 }
 set routed [rkb_read_net_names $block $routed_file]
+set cells_file $::env(RESULTS_DIR)/6_3_final_eco.cells
+if {![file exists $cells_file]} {
+  utl::error FLW 938 "$cells_file is missing: the round wrote no list of changed cells."
+}
+set cells [rkb_read_inst_names $block $cells_file]
 set markers_file $::env(RESULTS_DIR)/6_3_final_eco.markers
 # The wide wires of the trunk rule, drawn also as patches of their full
 # width (flow/eco_procs.tcl, rkb_patch_wide) before the checker first loads
@@ -28,9 +33,11 @@ set markers_file $::env(RESULTS_DIR)/6_3_final_eco.markers
 # run R13's four spacing faults beside cclk_trunk_4_net were seen only so.
 set wide [rkb_ndr_nets $block]
 rkb_patch_wide $wide
-set markers [rkb_routed_markers $routed $::env(REPORTS_DIR)/6_3_final_eco_check $wide]
+set markers [rkb_routed_markers $routed $::env(REPORTS_DIR)/6_3_final_eco_check $wide $cells]
 set named [dict create]
+set cell_named [dict create]
 foreach marker $markers {
+  set on_cell [expr {[llength [rkb_marker_cells $marker $cells]] > 0}]
   foreach name [rkb_marker_nets $marker] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -38,11 +45,21 @@ foreach marker $markers {
     }
     if {[$net getSigType] ni {POWER GROUND}} {
       dict set named $name 1
+      if {$on_cell} {
+        dict set cell_named $name 1
+      }
     }
   }
 }
 set f [open $markers_file w]
 foreach name [dict keys $named] {
+  puts $f $name
+}
+close $f
+# Nets with a marker against a changed cell: the next round takes their
+# wires off and routes them again (flow/final_eco.tcl).
+set f [open $::env(RESULTS_DIR)/6_3_final_eco.cell_markers w]
+foreach name [dict keys $cell_named] {
   puts $f $name
 }
 close $f

@@ -209,8 +209,10 @@ foreach inst $changed {
 # the router loads them as routed wires beside the new route (and may move
 # them), and they join the routed nets' checks.
 set last_routed [rkb_read_net_names $block $::env(RESULTS_DIR)/6_3_final_eco.routed]
+# and so do those with a marker against a cell that the last round changed
+set cell_marked [rkb_read_net_names $block $::env(RESULTS_DIR)/6_3_final_eco.cell_markers]
 dict for {name net} $marked {
-  if {[dict exists $last_routed $name]} {
+  if {[dict exists $last_routed $name] || [dict exists $cell_marked $name]} {
     dict set touched $name $net
   }
 }

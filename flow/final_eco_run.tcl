@@ -24,6 +24,15 @@ if {[info exists touched]} {
   }
 }
 close $routed_file
+# The cells that this round added or resized, for the same check: a marker
+# between one of them and a held net counts too.
+set cells_file [open $::env(RESULTS_DIR)/6_3_final_eco.cells w]
+if {[info exists changed_names]} {
+  foreach name [dict keys $changed_names] {
+    puts $cells_file $name
+  }
+}
+close $cells_file
 write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
 

@@ -70,7 +70,8 @@ finish: route
 	    RUN_SCRIPT=$(RKB_ROOT)/flow/final_swap_run.tcl && \
 	  rm -f $(RKB_RESULTS)/6_3_final_eco.markers $(RKB_RESULTS)/6_3_final_eco.routed \
 	    $(RKB_RESULTS)/6_3_final_eco.pins $(RKB_RESULTS)/6_3_final_eco.status \
-	    $(RKB_RESULTS)/6_3_final_eco.clock_drivers $(RKB_RESULTS)/6_3_final_eco.clock_pins && \
+	    $(RKB_RESULTS)/6_3_final_eco.clock_drivers $(RKB_RESULTS)/6_3_final_eco.clock_pins \
+	    $(RKB_RESULTS)/6_3_final_eco.cells $(RKB_RESULTS)/6_3_final_eco.cell_markers && \
 	  $(RKB_ORFS) run RUN_LOG_NAME_STEM=6_3_clock_pins_0 \
 	    RUN_SCRIPT=$(RKB_ROOT)/flow/clock_pins_run.tcl && \
 	  met=0 && \

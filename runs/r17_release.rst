@@ -107,7 +107,51 @@ output setup +27.9 ps at SS (cclk), worst output hold +42.9 ps at FF
 (cclk); input hold +9.4 ps at FF (lclk). The macro slacks are in
 section 5 of the skew schedule.
 
-4. Next
+4. Whole Sign-off Again, and the rtl Check
+==========================================
+
+On the next working day the whole sign-off ran again on R17's final
+layout, in the same build folder, with nothing else beside it but the
+hand-off views' checks for its first 12 minutes: ``signoff run
+signoff/rkb.toml -j 10 --record``, with the configuration's patience
+raised from 4 to 8 for this run only (to see whether the rtl check ran
+out of time). It ended in **SIGNOFF FAIL** after 62 minutes: 25 checks
+passed, rtl and clocks failed.
+
+.. code-block:: text
+
+   FAIL  clocks       20 of 22 items passed, 3744 s
+           fail slew/func/TT: 60.52 ps (at most 60), u_log/g_entry[14].entry_q[69]$_DFF_P_/CLK; 3 of 19348 pins over
+           fail slew/shift/TT: 60.52 ps (at most 60), u_log/g_entry[14].entry_q[69]$_DFF_P_/CLK; 3 of 19348 pins over
+   FAIL  rtl          5 of 6 items passed, 2870 s
+           fail registers: 1158 of 19595 registers' next states differ from the RTL: u_link_lclk.u_sync.meta, u_ctr.q_decrypt[0], u_ctr.q_decrypt[1], u_ctr.q_decrypt[2], u_ctr.q_decrypt[3] and 1153 more
+   SIGNOFF FAIL rkb (not signed off): 25 passed; failed: rtl, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+* clocks: the three pins over the 60-ps clock-pin edge limit at TT are
+  flops of one clock-gate copy, u_log/g_entry[14].u_gate.u_icg_leaf_2
+  (ICGx4, 17 flops). The final ECO's rounds read SS and FF only, and the
+  project's clock check reads the clock-pin edge at SS and FF against no
+  limit, so nothing in the flow saw it. Run R18 mends it.
+* rtl: the check's first reading ran from 17:34 to 18:10 and its last,
+  optimised reading then failed with the same figures as in the first
+  whole run, although patience was twice as large. ``signoff run --only
+  rtl -j 10`` and ``--only equiv,rtl -j 2`` on the same files, started
+  after it, both passed 7 of 7 items (1,408 and 1,405 s, first reading).
+  Run R8's netlist gave the same split with patience 12. The item stands
+  as a 'tool:' row in signoff/pending; the check run on its own is the
+  stand-in, and make signoff fails unless it passes there.
+* The other checks: slack 36 of 36 (setup +5.0 ps at SS, hold +8.1 ps at
+  FF, output setup +37.8 ps at SS, output hold +43.8 ps at FF); clock
+  port skew 13.9 ps (cclk), 18.5 ps (lclk), 6.0 ps (hclk) at SS;
+  electrical 0 pins over (largest slew 315.6 ps at SS); ir 1.23% on VDD
+  (8.59 mV) and 1.16% on VSS (8.15 mV); power 142.5 mW at TT; routing
+  0 opens, shorts and violations; lvs, drc, crossings, gatesim, macros,
+  equiv, bench 17 of 17 and the rest pass.
+* views-check and views-bad on R17's views: VIEWS CHECK PASS (openroad,
+  sta, each mode, klayout); views-bad rejects every broken copy (TEST
+  PASS).
+
+5. Next
 =======
 
 Run ``make signoff`` of the same commit (or a later one that changes

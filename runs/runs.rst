@@ -85,9 +85,14 @@ R16  d056d9a           release run (d056d9a)  +0.9 (flow,   --            +5.8 (
 R17  d8654bb           release run (d8654bb)  +5.0 (flow,   --            +8.1 (flow,    0            0       --              r17_release.rst
                        to the final ECO's     final ECO)                   final ECO)
                        round 1 (met, no
-                       marker); sign-off not
-                       ended at the
-                       session's end
+                       marker); SIGNOFF FAIL
+                       (clocks at TT; rtl in
+                       the whole run)
+R18  d8654bb           finish recipe of       +5.0 (flow,   --            +8.1 (flow,    0            0       17,984 (final)  r18_finish_tt_edges.rst
+                       f590f17 on R17's       final ECO)                   final ECO)
+                       build (TT clock-pin
+                       edges); SIGNOFF FAIL
+                       (lvs: 1 short)
 E3   b142754           finish stage and       -8.4          --            +6.1           --           1       --              e3_final_eco_check.rst
                        final ECO of 9599530
                        on R12's build,
@@ -185,7 +190,14 @@ release 1.0. Run R16 is make signoff on a clean clone of commit
 d056d9a with an empty build folder, stopped in the final ECO's first
 round when the working session ended; its setup and hold figures are
 the flow's own on the extraction of the swapped database, its overflow
-the global route's and its DRC the route stage's second route. Trial E3 is the finish stage and the
+the global route's and its DRC the route stage's second route. Run R17
+is make signoff on a clean clone of commit d8654bb with an empty build
+folder; its figures are the flow's own on the final ECO's round 1, and
+its whole sign-off ended in SIGNOFF FAIL on clocks and rtl. Run R18 is
+the finish recipe of commit f590f17 run again on R17's final database in
+R17's build, not a clean run; its figures are its final ECO round 1's,
+its cell area the cell check's, and its whole sign-off failed on lvs
+(one short). Trial E3 is the finish stage and the
 final ECO of commit 9599530 run in R12's build; its figures are round
 1's, on the flow's extraction after the route, and its DRC the one
 violation that round 1's router reported.

@@ -1,0 +1,102 @@
+==================================================================
+Run R18: Finish Recipe of Commit f590f17 on Run R17's Build
+==================================================================
+
+Run R18 is not a clean run. It is the finish recipe of commit f590f17
+(the final ECO with the clock-pin edges read at TT, flow/clock_pins_run.tcl)
+run again in run R17's build folder, on R17's final database, after the
+whole sign-off of R17's layout failed on the clocks check's clock-pin
+edge at TT (run R17's record, section 4). The RTL and every stage before
+the finish recipe are R17's (make signoff of a clean clone of d8654bb).
+The stamp 6_final.swapped was removed by hand so that the recipe ran
+again; R17's final database, extraction, netlist, GDS and logs were kept
+aside first.
+
+1. Finish Recipe
+================
+
+========================  =================================================================
+Step                      Result
+========================  =================================================================
+Flavour swaps             0 cells; setup +5.0 ps, hold +8.1 ps (R17's final ECO had met)
+Clock pins at TT, before  missed: 3 of 20,764 clock pins over 60 ps, largest 60.5 ps at
+                          u_log/g_entry[14].entry_q[69]; one driver over the 56-ps target,
+                          u_log/g_entry[14].u_gate.u_icg_leaf_2, ICGx4 to ICGx5 (2 min 9 s)
+Final ECO round 1         19:17 to 20:17: the ICGx5 put in, no other repair, 4 nets routed
+                          again with 128,883 held; extracted: met, setup +5.0 ps, hold +8.1
+                          ps, no slew pin
+Router's checker          no marker on the 4 routed nets and the 11 nets with a
+                          non-default rule
+Clock pins at TT, after   met: 0 pins over 60 ps, largest 53.7 ps at
+                          u_pool/g_engine[0].u_engine/g_next[1].block[58]
+GDS and stamp             written at 20:29
+========================  =================================================================
+
+2. Sign-off
+===========
+
+``make signoff`` in the same folder (finish was up to date, so only its
+sign-off part ran): the whole run, the rtl check on its own, and the
+project's checks, from 20:38.
+
+* Project checks: check-cells passes (SLVT 11.9%, utilization 54.8%, hold
+  buffers 3.3%); check-clock passes at SS (latest 326.8 ps, skew 64.0 ps)
+  and FF (226.9 ps, 50.9 ps); check-bad, scan-shift, scan-bad, xcheck and
+  xcheck-bad pass.
+* rtl on its own: PASS, 7 of 7 items in 1,304 s (17 of 62,131 compare
+  points on 20,000 random cycles).
+* Whole run: clocks passes (22 of 22 items), and slack (36 of 36),
+  electrical, ir, drc, corners, parasitics, sdc, gatesim, crossings,
+  macros, mutants, placement and the rest pass; rtl is OPEN under its
+  'tool:' row; **lvs FAILS** on one short:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 2472 s
+           fail shorts: 1 shorts: the inside of u_log/g_entry[14].u_gate.u_icg_leaf_2 to u_log/net18167
+
+The ICGx5 is wider than the ICGx4 that it replaced, and detailed
+placement set it where u_log/net18167, held through the round's route,
+has an M2 wire. The router's checker did report the short (box 0 of the
+round's check: a Short and three Lef58EolKeepOut markers on M2 near
+(9.15, 66.06) um, between inst:u_log/g_entry[14].u_gate.u_icg_leaf_2
+and net:u_log/net18167), but the flow counted only markers that name a
+net that the round routed, so the round was taken as met.
+
+3. The Check Mended
+===================
+
+The check after each final-ECO round (flow/final_check_run.tcl) now also
+reads the cells that the round added or resized (6_3_final_eco.cells,
+written by the round), checks a box around each, and counts every marker
+between one of them and another object. The nets of such markers lose
+their wires in the next round and are routed again.
+
+Run on R18's database with R18's round-1 lists (the cell list written by
+hand with the one resized cell, as the round now writes it), the check
+gives:
+
+.. code-block:: text
+
+   [INFO FLW-0956] The router's checker on 61 boxes around 15 routed nets: 4 markers on those nets, 69 others.
+   [INFO FLW-0957]   Short on M2 at 9.1520 66.0600 9.4380 66.0780: inst:u_log/g_entry\[14\].u_gate.u_icg_leaf_2 net:u_log/net18167
+   [WARNING FLW-0949] 4 markers of the router's checker on the routed nets; the next round routes 1 nets again.
+
+so the round is missed and no GDS would be written. Round 2 of the
+recipe was then started by hand on that database at 22:02 (the loop's
+commands for round 2, the check, the TT reading and the GDS); its
+result is in section 4.
+
+4. Round 2
+==========
+
+Round 2 was still running when this record was written; it has no
+result here.
+
+5. Open
+=======
+
+* No whole sign-off has run on a layout with the mended check; the
+  present flow needs a clean ``make signoff`` (about 6 h 10 min) to
+  give the release verdict.
+* The rtl check's split verdict stands under its 'tool:' row.

@@ -35,24 +35,35 @@ stage fail unless a final-ECO round ends met with no marker of the
 router's checker and writes the hand-off SDC and models from the
 constraints that sign-off reads. Run R17 (runs/r17_release.rst), `make
 signoff` of a clean clone of d8654bb (that RTL and flow), built the final
-layout: the final ECO's first round ended met (setup +5.0 ps at SS, hold
-+8.1 ps at FF, no slew pin, no checker marker), and the project's cell,
-clock, scan-shift and four-state checks and the rtl check run on its own
-passed; `make views` built the views (model comparison passes at SS and
-FF). **Its whole sign-off had not ended when the working session had to
-land, so there is no verdict, and it cannot be SIGNOFF PASS:** 20 checks
-had passed (slack 36 of 36, electrical, ir, lvs, drc, crossings among
-them), routing, clocks and the rest had not reported, and **rtl failed
-within the whole run** (1,159 of 19,595 registers' next states differ,
-the first u_link_lclk.u_sync.meta, and 392 RTL registers unpaired) while
-the same check run on its own on the same netlist passed 7 of 7 items.
-Run R8's netlist gave the same split (1,157 to 1,159 registers); its
-cause is not known. What stops it is time: the flow needs about
-6 h 10 min from a clean checkout to a verdict (route stage 2 h 24 min).
-The skew schedule's section 5 gives R17's final slacks; the other layout
-figures in the table below and in the integration notes are release
-1.0's (run R15) unless a row names R17. views-check and views-bad were
-not run on R17's views.
+layout, and its whole sign-off ended in **SIGNOFF FAIL**: 25 checks
+passed (slack 36 of 36, electrical, ir, lvs, drc, routing, crossings
+among them), **clocks failed** on three clock pins of one clock-gate copy
+at 60.5 ps at TT (limit 60 ps), a corner that the final ECO did not read,
+and rtl failed within the whole run while it passed on its own (below).
+
+Commit f590f17 reads the clock-pin edges at TT after each final-ECO round
+and sizes up the leaf drivers over 56 ps. Run R18
+(runs/r18_finish_tt_edges.rst) is that finish recipe run again on R17's
+build, not a clean run: one ICGx4 became an ICGx5, the largest clock-pin
+edge fell to 53.7 ps, and make signoff then passed every project check,
+the rtl check on its own and the clocks check (22 of 22), but **lvs
+failed on one short** between the new ICGx5 and a held net
+(u_log/net18167). The router's checker had reported it, and the flow
+counted only markers that named a routed net. The check now also counts
+markers against the cells that the round changed (it finds this short on
+R18's database), and the next round routes their nets again. **What
+stops SIGNOFF PASS is a clean `make signoff` of the present flow** (about
+6 h 10 min, more than one working session's landing window), which has
+not been run, and the rtl check's split verdict, which stands under a
+'tool:' row in signoff/pending: on R17's and R18's netlists it failed
+in all three whole runs (patience 4 and 8; 1,158 to 1,159 of 19,595
+registers reported as differing, 392 RTL registers unpaired, as on R8's
+netlist with patience 12) and passed in all four runs on its own (7 of 7
+items);
+make signoff fails unless it passes on its own. The clock table below
+and the skew schedule's section 5 give R17's and R18's figures where a
+row names them; the others are release 1.0's (run R15). views-check and
+views-bad pass on R17's views.
 
 The flow's ECO steps (the route stage's ECO, the flavour swaps and the
 final ECO's rounds) are general scripts in flow/ that run in every build;
@@ -106,13 +117,20 @@ Closed: the specification, reference model, protocol models, RTL, bench
 (12 runs, among them races, which runs the six tests of the changes above in
 turn; coverage 100% of lines and branches, mutants 29 of 30 and 19 of 20
 caught, on d056d9a), the constraints of both modes and the clock-domain
-crossings. Release 1.0's layout is closed; the present RTL's layout is built (run R17) but has no sign-off verdict.
+crossings. Release 1.0's layout is closed; the present RTL's layout is built (runs R17 and R18) but not signed off.
 
 Open:
 
-* `make signoff` of the present RTL to SIGNOFF PASS (run R17 built the
-  layout; 20 sign-off checks passed, rtl failed within the whole run and passed alone, and the rest had not reported when the session ended), views-check on
-  its views, and the integration notes' figures made true of that layout.
+* `make signoff` of the present RTL and flow to SIGNOFF PASS from a
+  clean checkout (R17 failed on the TT clock-pin edge, R18 on its finish
+  recipe on R17's build failed lvs on one short that the check then
+  missed), views rebuilt from that layout, and the integration notes'
+  power and IR figures made true of it.
+* The rtl check's registers item fails in every whole run on R17's and
+  R8's netlists and passes on its own ('tool:' row in signoff/pending).
+* The mended check's next round (routing again the nets of markers
+  against a changed cell) ran once, by hand, on R18's build (its record,
+  section 4).
 * The router's DRT-1231 stops in the final ECO's detailed route (at the
   SE pin of a scan flop on a held scan-enable net) are retried, not
   removed: the flow routes the named pin's net again in the next round.
@@ -174,14 +192,14 @@ release 1.0's (run R15, commit fb90082) unless a row names another run.
 | Hold at SS / TT / FF, routed, func and shift | 0 ps | R15: +22.0 / +9.8 / +2.0 ps (func), shift +2.0 ps at FF | run R15, signoff slack |
 | cclk insertion / skew at SS | 350 ps / 80 ps | R15: 324.3 / 57.7 ps, FF 222.3 / 44.9 ps (pass) | run R15, scripts/check_clock.tcl |
 | Mesh port skew | 44.4 ps | R15: 15.2 ps at SS, 12.6 at TT, 11.3 at FF (338 port registers) | run R15, signoff clocks |
-| Clock-pin edge at TT | 60 ps | R15: 47.4 ps | run R15, signoff clocks |
+| Clock-pin edge at TT | 60 ps | R18: 53.7 ps (flow/clock_pins_run.tcl), signoff clocks passes; R17: 60.52 ps (3 pins, fails); R15: 47.4 ps | runs R18, R17 and R15, signoff clocks |
 | Deliberate offsets | within 120 ps | none; every macro pin within the schedule's 40-ps band at SS and FF | run R11, scripts/check_clock.tcl |
 | Hold buffers | 10% of std-cell area | R15: 3.2% in all (7,950); needed 0.2% at SS, 1.3% at FF | run R15, scripts/check_cells.tcl |
 | SLVT share | 32% of cells | R15: 12.5% (15,714 of 126,151) | run R15, scripts/check_cells.tcl |
 | Outline | 1.6:1 at 52%, at most 74,010 um2 | 1.600:1, 73,164 um2 | doc/plan.rst 11.1 |
 | Utilization, final | -- | R15: 54.8% with macros | run R15, scripts/check_cells.tcl |
 | Signal layers | M1 to M7, M8/M9 power | R15: signoff routing, lvs and drc pass | run R15 |
-| RTL proof | every register | passes in the whole run and alone (7 of 7 items), not as a full proof: 17 of 62,122 compare points (u_ghash.z bits) rest on 20,000 random cycles; on R8's netlist it failed in every whole run and passed alone | runs R11 and R9, signoff rtl |
+| RTL proof | every register | R18: passes alone (7 of 7 items), not as a full proof: 17 of 62,131 compare points (u_ghash.z bits) rest on 20,000 random cycles; fails in every whole run on R17's and R8's netlists ('tool:' row) | runs R18, R17 and R8, signoff rtl |
 | Edge faults (electrical) | 320 ps | R15: signoff electrical passes (largest 315.7 ps at SS, 298.5 ps at FF) | run R15, signoff electrical |
 | Static IR drop | 3% per rail | R15: 1.23% on VDD (8.6 mV), 2.24% on VSS (15.7 mV), static, SRAM power estimated | run R15, signoff ir |
 | Power | -- | R15: 143.4 mW (TT, SRAM power estimated) | run R15, signoff power |
