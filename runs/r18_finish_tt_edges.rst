@@ -45,15 +45,27 @@ project's checks, from 20:38.
   xcheck-bad pass.
 * rtl on its own: PASS, 7 of 7 items in 1,304 s (17 of 62,131 compare
   points on 20,000 random cycles).
-* Whole run: clocks passes (22 of 22 items), and slack (36 of 36),
-  electrical, ir, drc, corners, parasitics, sdc, gatesim, crossings,
-  macros, mutants, placement and the rest pass; rtl is OPEN under its
-  'tool:' row; **lvs FAILS** on one short:
+* Whole run (``signoff run signoff/rkb.toml -j 10 --record``, 1 h 31 min,
+  routing the last to report): **SIGNOFF FAIL**, 24 checks passed,
+  routing and lvs failed on the same short, rtl OPEN under its 'tool:'
+  row.
 
 .. code-block:: text
 
    FAIL  lvs          6 of 7 items passed, 2472 s
            fail shorts: 1 shorts: the inside of u_log/g_entry[14].u_gate.u_icg_leaf_2 to u_log/net18167
+   FAIL  routing      5 of 7 items passed, 5440 s
+           fail rules/Short/M2: 1 in build/signoff/whole/routing/violations.txt: inst:u_log/g_entry[14].u_gate.u_icg_leaf_2 and u_log/net18167 at 9.295 66.069 um
+   SIGNOFF FAIL rkb (not signed off): 24 passed; failed: routing, lvs; open: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+* Figures of the whole run: clocks 22 of 22 (clock-pin edge 53.7 ps at
+  TT; cclk port skew 13.9 ps at SS, 11.6 at TT, 9.8 at FF; lclk 18.5
+  ps and hclk 6.0 ps at SS); slack 36 of 36 (setup +5.0 ps at SS, hold
+  +8.1 ps at FF, output setup +38.4 ps at SS, output hold +43.8 ps at
+  FF); electrical 0 pins over (largest 315.6 ps at SS); ir 1.23% on VDD
+  (8.59 mV) and 1.16% on VSS (8.15 mV); power 142.5 mW at TT; mutants
+  96.7% and 95.0%. The recorded figures went to the build's copy of
+  runs/signoff.csv; the repository's copy keeps release 1.0's.
 
 The ICGx5 is wider than the ICGx4 that it replaced, and detailed
 placement set it where u_log/net18167, held through the round's route,

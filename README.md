@@ -46,10 +46,11 @@ and sizes up the leaf drivers over 56 ps. Run R18
 (runs/r18_finish_tt_edges.rst) is that finish recipe run again on R17's
 build, not a clean run: one ICGx4 became an ICGx5, the largest clock-pin
 edge fell to 53.7 ps, and make signoff then passed every project check,
-the rtl check on its own and the clocks check (22 of 22), but **lvs
-failed on one short** between the new ICGx5 and a held net
-(u_log/net18167). The router's checker had reported it, and the flow
-counted only markers that named a routed net. The check now also counts
+the rtl check on its own and the clocks check (22 of 22), but its whole
+sign-off ended in **SIGNOFF FAIL: lvs and routing failed on one short**
+between the new ICGx5 and a held net (u_log/net18167); 24 checks passed.
+The router's checker had reported it, and the flow counted only markers
+that named a routed net. Since commit 94cef3d the check also counts
 markers against the cells that the round changed (it finds this short on
 R18's database), and the next round routes their nets again. **What
 stops SIGNOFF PASS is a clean `make signoff` of the present flow** (about
@@ -139,6 +140,11 @@ Open:
   rebuild can miss the clock check.
 
 Weaknesses known and not removed:
+
+* The final ECO reads the clock-pin edge at TT in a process of its own
+  after each round and sizes a leaf driver up one step a round; a pin
+  over the limit costs a round (about an hour), and a driver already at
+  the largest size is only reported.
 
 * The router and its checker do not hold a neighbour to the spacing table
   beside a wide wire of the trunk rule as the database encodes it. The
