@@ -102,8 +102,20 @@ result is in section 4.
 4. Round 2
 ==========
 
-Round 2 was still running when this record was written; it has no
-result here.
+Round 2 (22:02 to about 23:10, by hand, the recipe's commands):
+u_log/net18167 lost its wires and was routed again, with 128,886 nets
+held; no cell changed. Extracted: **met**, setup +5.0 ps, hold +8.1 ps,
+no slew pin. The router's checker found no marker on the routed net
+(whose box covers the short's place) or on the 11 nets with a non-default
+rule; the TT reading after it: 0 clock pins over 60 ps, largest 53.7 ps;
+the GDS and the stamp were written. No sign-off has run on this
+database: the working session ended first.
+
+.. code-block:: text
+
+   [INFO FLW-0989] Final ECO: met (setup 5.0 ps, hold 8.1 ps, 0 slew pins).
+   [INFO FLW-0949] No marker of the router's checker on the 1 routed nets and the 11 nets with a non-default rule.
+   [INFO FLW-0924] Clock-pin edges at TT: met, 0 of 20764 pins over 60 ps, largest 53.7 ps at u_pool/g_engine[0].u_engine/g_next[1].block[58]$_DFF_P_/CLK; 0 drivers over 56 ps to size up.
 
 5. Open
 =======

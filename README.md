@@ -52,7 +52,9 @@ between the new ICGx5 and a held net (u_log/net18167); 24 checks passed.
 The router's checker had reported it, and the flow counted only markers
 that named a routed net. Since commit 94cef3d the check also counts
 markers against the cells that the round changed (it finds this short on
-R18's database), and the next round routes their nets again. **What
+R18's database), and the next round routes their nets again: round 2,
+run by hand on R18's build, routed that net again and ended met with no
+marker and no clock pin over the limit, but no sign-off has run on it. **What
 stops SIGNOFF PASS is a clean `make signoff` of the present flow** (about
 6 h 10 min, more than one working session's landing window), which has
 not been run, and the rtl check's split verdict, which stands under a
