@@ -278,17 +278,18 @@ module rkb_stream (
                                (8'd1 << decide_ks[3:1]) : 8'd0)) & ~insecure_clear;
   end
 
-  // Only a load of the head's set or an enable of its stream restarts the
-  // settle count. head_ks lags a cycle after the head moves, while the count
-  // is restarted by the decision anyway, so the entry's own set is matched too.
+  // Only a load of the head's set restarts the settle count. head_ks lags a
+  // cycle after the head moves, while the count is restarted by the decision
+  // anyway, so the entry's own set is matched too. A STREAM_ENABLE write
+  // needs no restart, because its clear is applied to head_insecure in the
+  // same edge as to the flag.
   assign head_set_event =
     (set_loaded_valid & ((set_loaded_index == head_ks) | (set_loaded_index == entry_ks[head]))) |
-    set_clear[head_ks] | set_clear[entry_ks[head]] |
-    insecure_clear[head_ks[3:1]] | insecure_clear[entry_ks[head][3:1]];
+    set_clear[head_ks] | set_clear[entry_ks[head]];
 
   // stream checks of the head, registered, valid once the head has settled
   always_ff @(posedge clk) begin
-    head_insecure <= insecure[head_ks[3:1]];
+    head_insecure <= insecure[head_ks[3:1]] & ~insecure_clear[head_ks[3:1]];
     head_stale    <= head_count <= last_count[head_ks];
     if (rst | decide_now | decide_valid | head_set_event)
       settle <= 2'd2;
