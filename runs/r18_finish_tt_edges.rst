@@ -108,8 +108,7 @@ held; no cell changed. Extracted: **met**, setup +5.0 ps, hold +8.1 ps,
 no slew pin. The router's checker found no marker on the routed net
 (whose box covers the short's place) or on the 11 nets with a non-default
 rule; the TT reading after it: 0 clock pins over 60 ps, largest 53.7 ps;
-the GDS and the stamp were written. No sign-off has run on this
-database: the working session ended first.
+the GDS and the stamp were written.
 
 .. code-block:: text
 
@@ -117,10 +116,48 @@ database: the working session ended first.
    [INFO FLW-0949] No marker of the router's checker on the 1 routed nets and the 11 nets with a non-default rule.
    [INFO FLW-0924] Clock-pin edges at TT: met, 0 of 20764 pins over 60 ps, largest 53.7 ps at u_pool/g_engine[0].u_engine/g_next[1].block[58]$_DFF_P_/CLK; 0 drivers over 56 ps to size up.
 
-5. Open
+5. Sign-off of Round 2
+======================
+
+The whole sign-off was run on round 2's database in the same folder
+(``signoff run signoff/rkb.toml -j 8 --record``, 1 h 22 min, beside the
+first stages of run R19). It ended in **SIGNOFF OPEN**: 26 checks passed,
+among them lvs, routing, drc, clocks, slack and ir, and only rtl failed,
+under its 'tool:' row, with the same 1,158 registers and 392 unpaired
+RTL registers as before. The project's checks and the rtl check on its
+own were not run again on this database.
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 1322 s
+   OPEN  rtl          5 of 6 items passed, 2773 s
+   PASS  drc          3 of 3 items passed, 2949 s
+   PASS  clocks       22 of 22 items passed, 3324 s
+   PASS  routing      6 of 6 items passed, 4931 s
+   SIGNOFF OPEN rkb (not signed off): 26 passed; open: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The table compares round 2's figures with round 1's sign-off (section 2).
+
+==========================  ====================  ====================
+Figure                      Round 1               Round 2
+==========================  ====================  ====================
+lvs, routing                fail, 1 short         pass
+Setup / hold (SS / FF)      +5.0 / +8.1 ps        +5.0 / +8.1 ps
+Shift hold at FF            --                    +7.9 ps
+Clock-pin edge at TT        53.7 ps               53.7 ps
+cclk port skew at SS        13.9 ps               13.9 ps
+Largest edge (electrical)   315.6 ps              315.6 ps
+IR drop VDD / VSS           1.23% / 1.16%         1.23% / 1.16%
+Power                       142.5 mW              142.5 mW
+==========================  ====================  ====================
+
+This layout is R17's RTL (commit d8654bb), which lacks the stream unit's
+change of commit 60c70d4, built by a recipe that was changed twice
+within the run, so it is evidence for the finish recipe and not a
+release.
+
+6. Open
 =======
 
-* No whole sign-off has run on a layout with the mended check; the
-  present flow needs a clean ``make signoff`` (about 6 h 10 min) to
-  give the release verdict.
+* A clean ``make signoff`` of the present RTL and flow (run R19).
 * The rtl check's split verdict stands under its 'tool:' row.

@@ -92,7 +92,9 @@ R18  d8654bb           finish recipe of       +5.0 (flow,   --            +8.1 (
                        f590f17 on R17's       final ECO)                   final ECO)
                        build (TT clock-pin
                        edges); SIGNOFF FAIL
-                       (lvs: 1 short)
+                       (lvs: 1 short); round
+                       2 by hand: SIGNOFF
+                       OPEN (rtl, 'tool:')
 E3   b142754           finish stage and       -8.4          --            +6.1           --           1       --              e3_final_eco_check.rst
                        final ECO of 9599530
                        on R12's build,
@@ -197,7 +199,9 @@ its whole sign-off ended in SIGNOFF FAIL on clocks and rtl. Run R18 is
 the finish recipe of commit f590f17 run again on R17's final database in
 R17's build, not a clean run; its figures are its final ECO round 1's,
 its cell area the cell check's, and its whole sign-off failed on lvs
-(one short). Trial E3 is the finish stage and the
+(one short); after a second round run by hand, a whole sign-off of the
+same database ended in SIGNOFF OPEN, only rtl failing, under its
+'tool:' row. Trial E3 is the finish stage and the
 final ECO of commit 9599530 run in R12's build; its figures are round
 1's, on the flow's extraction after the route, and its DRC the one
 violation that round 1's router reported.

@@ -28,45 +28,41 @@ ps at TT, IR drop 1.23% VDD and 2.24% VSS, power 143.4 mW), the rtl check
 run on its own passed, and every project check passed. The hand-off views
 were built from its layout.
 
-**The RTL on main is laid out but not yet signed off.** Commit d056d9a
-mends seven faults of release 1.0's RTL (listed below, with a bench test
-for each that fails on fb90082's RTL), commit 484d48c makes the finish
-stage fail unless a final-ECO round ends met with no marker of the
-router's checker and writes the hand-off SDC and models from the
-constraints that sign-off reads. Run R17 (runs/r17_release.rst), `make
-signoff` of a clean clone of d8654bb (that RTL and flow), built the final
-layout, and its whole sign-off ended in **SIGNOFF FAIL**: 25 checks
-passed (slack 36 of 36, electrical, ir, lvs, drc, routing, crossings
-among them), **clocks failed** on three clock pins of one clock-gate copy
-at 60.5 ps at TT (limit 60 ps), a corner that the final ECO did not read,
-and rtl failed within the whole run while it passed on its own (below).
+**The RTL on main is not yet signed off.** Commit d056d9a mends seven
+faults of release 1.0's RTL and commit 60c70d4 an eighth (listed below,
+each with a bench test that fails before its change). Commits 484d48c,
+f590f17 and 94cef3d change the finish recipe: it fails unless a
+final-ECO round ends met, with no marker of the router's checker on a
+routed net or against a cell that the round changed, and with no clock
+pin over 60 ps at TT, and it writes the hand-off SDC and models from
+the constraints that sign-off reads.
 
-Commit f590f17 reads the clock-pin edges at TT after each final-ECO round
-and sizes up the leaf drivers over 56 ps. Run R18
-(runs/r18_finish_tt_edges.rst) is that finish recipe run again on R17's
-build, not a clean run: one ICGx4 became an ICGx5, the largest clock-pin
-edge fell to 53.7 ps, and make signoff then passed every project check,
-the rtl check on its own and the clocks check (22 of 22), but its whole
-sign-off ended in **SIGNOFF FAIL: lvs and routing failed on one short**
-between the new ICGx5 and a held net (u_log/net18167); 24 checks passed.
-The router's checker had reported it, and the flow counted only markers
-that named a routed net. Since commit 94cef3d the check also counts
-markers against the cells that the round changed (it finds this short on
-R18's database), and the next round routes their nets again: round 2,
-run by hand on R18's build, routed that net again and ended met with no
-marker and no clock pin over the limit, but no sign-off has run on it. **What
-stops SIGNOFF PASS is a clean `make signoff` of the present flow** (about
-6 h 10 min, more than one working session's landing window), which has
-not been run, and the rtl check's split verdict, which stands under a
-'tool:' row in signoff/pending: on R17's and R18's netlists it failed
-in all three whole runs (patience 4 and 8; 1,158 to 1,159 of 19,595
-registers reported as differing, 392 RTL registers unpaired, as on R8's
-netlist with patience 12) and passed in all four runs on its own (7 of 7
-items);
-make signoff fails unless it passes on its own. The clock table below
-and the skew schedule's section 5 give R17's and R18's figures where a
-row names them; the others are release 1.0's (run R15). views-check and
-views-bad pass on R17's views.
+The latest layout with that recipe is run R18's (record
+runs/r18_finish_tt_edges.rst): the RTL of d056d9a, built by run R17 as
+`make signoff` of a clean clone of d8654bb, then the finish recipe run
+again in R17's build and a second round run by hand. Its whole
+sign-off ended in **SIGNOFF OPEN**, 26 checks passed (slack 36 of 36
+with setup +5.0 ps at SS and hold +7.9 ps at FF, clocks 22 of 22 with
+the largest clock-pin edge 53.7 ps at TT, lvs, drc, routing, and IR
+drop 1.23% on VDD), and only rtl failed, under its 'tool:' row. It is
+not a release, because it lacks 60c70d4's RTL and was not a clean run.
+
+Run R19 (runs/r19_release.rst) is `make signoff` on a clean clone of
+60c70d4 (the present RTL and flow) with an empty build folder. It is in
+its route stage; no part of its layout has been signed off.
+
+**What stops SIGNOFF PASS** is the verdict of a clean `make signoff` of
+the present RTL and flow, which needs about 6 h 10 min, more than a
+working session's landing window, and the rtl check's split verdict,
+which stands under a 'tool:' row in signoff/pending: on R17's and R18's
+netlists it failed in all four whole runs (patience 4 and 8, -j 8 and
+10; 1,158 to 1,159 of 19,595 registers reported as differing, 392 RTL
+registers unpaired, as on R8's netlist with patience 12) and passed in
+all four runs on its own (7 of 7 items); make signoff fails unless it
+passes on its own. The clock table below and the skew schedule's
+section 5 give R17's and R18's figures where a row names them; the
+others are release 1.0's (run R15). views-check and views-bad pass on
+R17's views.
 
 The flow's ECO steps (the route stage's ECO, the flavour swaps and the
 final ECO's rounds) are general scripts in flow/ that run in every build;
@@ -102,9 +98,14 @@ since the freeze, each with its reason:
   bench test lclk_reset_insecure, in which an lclk reset after a bad MAC
   beat marked the stream insecure with no log entry or count.
 * The settle count before a decision restarts only for a load of the
-  head's set or an enable of its stream. Reason: bench test
-  commit_latency, in which spare-set loads raised the commit latency to
-  150.9 to 152.0 cclk cycles.
+  head's set. Reason: bench test commit_latency, in which spare-set loads
+  raised the commit latency to 150.9 to 152.0 cclk cycles.
+* The stream unit's registered insecure flag of the head takes a
+  STREAM_ENABLE write's clear in the same edge as the flag, and the write
+  no longer restarts the settle count. Reason: bench test
+  enable_latency, in which STREAM_ENABLE writes of the traffic streams
+  raised the commit latency to 150.9 cclk cycles for 8 to 15 of 480 TLPs
+  a run, at ENGINES = 3 and 4.
 * cclk returns a receipt toggle for each register request, and the AHB
   slave sends again a request that cclk did not take before a cclk reset.
   Reason: bench test ahb_cclk_reset, in which a write about 8 ns after
@@ -117,23 +118,21 @@ since the freeze, each with its reason:
   took it, so the crossing's waiver reason did not hold (crossing check).
 
 Closed: the specification, reference model, protocol models, RTL, bench
-(12 runs, among them races, which runs the six tests of the changes above in
+(12 runs, among them races, which runs the seven tests of the changes above in
 turn; coverage 100% of lines and branches, mutants 29 of 30 and 19 of 20
-caught, on d056d9a), the constraints of both modes and the clock-domain
+caught, on adcd6ff), the constraints of both modes and the clock-domain
 crossings. Release 1.0's layout is closed; the present RTL's layout is built (runs R17 and R18) but not signed off.
 
 Open:
 
 * `make signoff` of the present RTL and flow to SIGNOFF PASS from a
-  clean checkout (R17 failed on the TT clock-pin edge, R18 on its finish
-  recipe on R17's build failed lvs on one short that the check then
-  missed), views rebuilt from that layout, and the integration notes'
-  power and IR figures made true of it.
+  clean checkout (run R19), views rebuilt from that layout, and the
+  integration notes' power and IR figures made true of it.
 * The rtl check's registers item fails in every whole run on R17's and
   R8's netlists and passes on its own ('tool:' row in signoff/pending).
 * The mended check's next round (routing again the nets of markers
   against a changed cell) ran once, by hand, on R18's build (its record,
-  section 4).
+  sections 4 and 5), not yet within a make run.
 * The router's DRT-1231 stops in the final ECO's detailed route (at the
   SE pin of a scan flop on a held scan-enable net) are retried, not
   removed: the flow routes the named pin's net again in the next round.
@@ -181,9 +180,14 @@ Weaknesses known and not removed:
   request, and both pass two-flop synchronizers into hclk, so the receipt
   is seen by the cycle in which link_up is seen low. No formal proof
   covers it; the bench sweeps the transfer's phase in 0.5-ns steps.
-* The bench's twelve runs take about 41 s in sign-off's build, a little
-  over its 40-s guide. The test commit_latency was run at ENGINES = 4
-  only in a local build (worst 148.6 cclk cycles, as at ENGINES = 3).
+* The bench's twelve runs took about 41 s in sign-off's build, a little
+  over its 40-s guide, before races gained enable_latency, which adds
+  about 17% to its simulated time. The tests commit_latency and
+  enable_latency were run at ENGINES = 4 only in a local build (worst
+  148.6 cclk cycles, as at ENGINES = 3).
+* Each write of enable_latency names the stream of the oldest TLP
+  without a report, or all three traffic streams, so that most writes
+  meet a decision; a write that names only another stream is not made.
 
 The table gives each target of the specification against its latest
 figure, with the run and commit that produced it. Layout figures are
@@ -192,7 +196,7 @@ release 1.0's (run R15, commit fb90082) unless a row names another run.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Line time, sustained 256-byte TLPs | 38 cclk cycles | 37.53 | bench test=workload, d056d9a |
-| Commit after the MAC beat | 150 cclk cycles | 148.6, also with spare-set loads and STREAM_ENABLE writes at every phase (480 TLPs; 148.6 at ENGINES = 4 in a local build) | bench test=workload and test=commit_latency, d056d9a |
+| Commit after the MAC beat | 150 cclk cycles | 148.6, also with spare-set loads at every phase (test=commit_latency) and with about 2,070 STREAM_ENABLE writes of the traffic streams 0 to 8 cycles apart (test=enable_latency, seeds 1 to 3); 480 TLPs a run; 148.6 at ENGINES = 4 in a local build | bench test=workload, commit_latency and enable_latency, adcd6ff |
 | Discarded lines on the east port | none | 0 of 80 lines of 20 discarded TLPs | bench test=workload, d056d9a |
 | Key-store port waits | 0 | 0 | bench test=workload, 08d0f3a |
 | cclk setup at SS, placed | within 5% (-44 ps) before the tree | -47.9 ps (open, 3.9 ps over); R8: -46.5 | run R11 placement |
@@ -213,8 +217,8 @@ release 1.0's (run R15, commit fb90082) unless a row names another run.
 | Power | -- | R15: 143.4 mW (TT, SRAM power estimated) | run R15, signoff power |
 | Detailed routing memory | below the machine's 47 GB | R15: route stage 22.8 and 26.2 GB, final ECO 29.0 GB, on 12 threads | run R15 |
 | Cell count | about 50,000 (estimate) | 114,384 synthesized cells (about 105,420 logic cells); 126,694 in the final layout without physical cells | run R11, signoff size and scripts/check_cells.tcl |
-| Coverage | 90% lines and branches | 100% / 100% | signoff coverage, d056d9a (CI trial) |
-| Mutants | 85% / 70% | 29 of 30, 19 of 20 | signoff mutants, d056d9a (CI trial) |
+| Coverage | 90% lines and branches | 100% / 100% | signoff coverage, adcd6ff (CI trial) |
+| Mutants | 85% / 70% | 29 of 30, 19 of 20 | signoff mutants, adcd6ff (CI trial) |
 | CI time | about 20 minutes | 18 and 21 minutes alone; 20 and 25 beside ECO runs, 26 beside release run R12, 28 beside release run R13's route stage, 26 beside trial E4, 33 beside release run R16's placement and global route | clean clones of e9bcca9, 0444561, d2d865d, d8f86f9, 659b59b, 852a6e6, ccb9645 and d056d9a |
 
 ## Test
