@@ -95,6 +95,11 @@ R18  d8654bb           finish recipe of       +5.0 (flow,   --            +8.1 (
                        (lvs: 1 short); round
                        2 by hand: SIGNOFF
                        OPEN (rtl, 'tool:')
+R19  60c70d4           release run (60c70d4,  +1.3 (flow,   --            -1.5 (flow,    0            0       --              r19_release.rst
+                       bench of adcd6ff),     swapped)                     swapped)
+                       stopped in the final
+                       ECO's round 1 by the
+                       session's end
 E3   b142754           finish stage and       -8.4          --            +6.1           --           1       --              e3_final_eco_check.rst
                        final ECO of 9599530
                        on R12's build,
@@ -201,7 +206,11 @@ R17's build, not a clean run; its figures are its final ECO round 1's,
 its cell area the cell check's, and its whole sign-off failed on lvs
 (one short); after a second round run by hand, a whole sign-off of the
 same database ended in SIGNOFF OPEN, only rtl failing, under its
-'tool:' row. Trial E3 is the finish stage and the
+'tool:' row. Run R19 is make signoff on a clean
+clone of commit 60c70d4 with an empty build folder, moved to adcd6ff
+(bench only) during its global route, stopped in the final ECO's first
+round when the working session ended; its setup and hold figures are
+the flavour swaps' own on the finish stage's extraction. Trial E3 is the finish stage and the
 final ECO of commit 9599530 run in R12's build; its figures are round
 1's, on the flow's extraction after the route, and its DRC the one
 violation that round 1's router reported.

@@ -48,8 +48,14 @@ drop 1.23% on VDD), and only rtl failed, under its 'tool:' row. It is
 not a release, because it lacks 60c70d4's RTL and was not a clean run.
 
 Run R19 (runs/r19_release.rst) is `make signoff` on a clean clone of
-60c70d4 (the present RTL and flow) with an empty build folder. It is in
-its route stage; no part of its layout has been signed off.
+60c70d4 (the present RTL and flow; the clone was moved to adcd6ff, which
+adds only the bench test, before the sign-off part) with an empty build
+folder. It reached the final ECO's first round (route stage 2 h 24 min,
+no overflow, 0 router violations; flavour swaps setup +1.3 ps and hold
+-1.5 ps at their extraction; no clock pin over 60 ps at TT, largest
+53.1 ps) when the working session ended, so it has no GDS and no
+verdict yet. Its latest cclk arrival, 345.6 ps at SS, is 4.4 ps under
+the clock check's 350-ps limit.
 
 **What stops SIGNOFF PASS** is the verdict of a clean `make signoff` of
 the present RTL and flow, which needs about 6 h 10 min, more than a
@@ -137,7 +143,8 @@ Open:
   SE pin of a scan flop on a held scan-enable net) are retried, not
   removed: the flow routes the named pin's net again in the next round.
 * The cclk tree's late end varies between clean runs of the same flow
-  (R13 319.3 ps, R14 350.1 ps, R15 324.3 ps at SS, limit 350), so a
+  (R13 319.3 ps, R14 350.1 ps, R15 324.3 ps, R17 326.8 ps, R19 345.6 ps
+  before its final ECO, at SS, limit 350), so a
   rebuild can miss the clock check.
 
 Weaknesses known and not removed:
