@@ -71,9 +71,10 @@ Final ECO round 1           started 06:50; latest cclk arrival 345.6 ps at SS, n
 3. State at the Session's End
 =============================
 
-The run was in the final ECO's round 1 when the working session had to
-land, so it has no GDS, no sign-off verdict and no project check on its
-layout. Every stage up to the flavour swaps is saved in its build
+The run was stopped at 06:57, in round 1's repairs before its route and
+before it wrote any file, because round 1 (about an hour) could not end
+before the working session had to land. So it has no GDS, no sign-off
+verdict and no project check on its layout. Every stage up to the flavour swaps is saved in its build
 folder. Resumed with the same command in the same folder, make runs the
 finish recipe again from its start, because the finish stamp is not
 written: the flavour swaps then read the swapped database a second
