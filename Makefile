@@ -11,7 +11,7 @@ include scripts/checks.mk
 include scripts/scansim.mk
 include scripts/views.mk
 
-.PHONY: ci ci-parts bench-bad stopped-pin-bad finish-bad selftest function early check-floorplan picture picture-final signoff clean
+.PHONY: ci ci-parts bench-bad reset-lines-bad stopped-pin-bad finish-bad selftest function early check-floorplan picture picture-final signoff clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration: function, then the flow through placement
@@ -22,7 +22,7 @@ include scripts/views.mk
 ci:
 	$(MAKE) --no-print-directory -j 3 ci-parts
 
-ci-parts: selftest function bench-bad xcheck xcheck-bad early check-floorplan stopped-pin-bad finish-bad
+ci-parts: selftest function bench-bad reset-lines-bad xcheck xcheck-bad early check-floorplan stopped-pin-bad finish-bad
 
 # The final ECO's retry after a router stop on DRT-1231 (scripts/stopped_pin.sh)
 # must name the pin once and refuse any other stop.
@@ -37,6 +37,11 @@ finish-bad:
 # The east-port scoreboard must fail on a discarded TLP's line.
 bench-bad:
 	tests/cases/bench_discard_bad.sh build/bench_discard_bad
+
+# The bench's reset_lines run must fail on a copy of the RTL whose cclk reset
+# keeps the egress unit's waiting lines.
+reset-lines-bad:
+	tests/cases/bench_reset_lines_bad.sh build/bench_reset_lines_bad
 
 selftest:
 	python3 model/rkb_model.py selftest
