@@ -81,6 +81,10 @@ written: the flavour swaps then read the swapped database a second
 time, which an uninterrupted run does not do. Round 1 then starts
 again.
 
+That build folder is not on the machine that the project runs on now,
+so the run cannot be resumed; its figures above stand as measured, and
+a new clean `make signoff` is needed for a verdict.
+
 The latest cclk arrival of this layout, 345.6 ps at SS, is 4.4 ps under
 the clock check's 350-ps limit (R17: 326.8 ps), so the clock check on
 the final layout is at risk.

@@ -54,7 +54,9 @@ folder. It reached the final ECO's first round (route stage 2 h 24 min,
 no overflow, 0 router violations; flavour swaps setup +1.3 ps and hold
 -1.5 ps at their extraction; no clock pin over 60 ps at TT, largest
 53.1 ps) when the working session ended, so it has no GDS and no
-verdict yet. Its latest cclk arrival, 345.6 ps at SS, is 4.4 ps under
+verdict. Its build folder is not on the machine that the project runs
+on now, so the run cannot be resumed; a new clean `make signoff` is
+needed. Its latest cclk arrival, 345.6 ps at SS, is 4.4 ps under
 the clock check's 350-ps limit.
 
 **What stops SIGNOFF PASS** is the verdict of a clean `make signoff` of
@@ -125,14 +127,18 @@ since the freeze, each with its reason:
 
 Closed: the specification, reference model, protocol models, RTL, bench
 (12 runs, among them races, which runs the seven tests of the changes above in
-turn; coverage 100% of lines and branches, mutants 29 of 30 and 19 of 20
-caught, on adcd6ff), the constraints of both modes and the clock-domain
+turn, and reset_alone, which ends with the reset_lines test: a cclk reset
+while 1 to 8 committed lines wait for credits, after which no line of
+before the reset may leave; coverage 100% of lines and branches, mutants 29 of 30 and 19 of 20
+caught, on b97ee2f in a local `signoff run --only
+lock,design,bench,mutants,coverage`), the constraints of both modes and the clock-domain
 crossings. Release 1.0's layout is closed; the present RTL's layout is built (runs R17 and R18) but not signed off.
 
 Open:
 
 * `make signoff` of the present RTL and flow to SIGNOFF PASS from a
-  clean checkout (run R19), views rebuilt from that layout, and the
+  clean checkout (run R19 stopped before its end and cannot be
+  resumed), views rebuilt from that layout, and the
   integration notes' power and IR figures made true of it.
 * The rtl check's registers item fails in every whole run on R17's and
   R8's netlists and passes on its own ('tool:' row in signoff/pending).
@@ -191,7 +197,11 @@ Weaknesses known and not removed:
   over its 40-s guide, before races gained enable_latency, which adds
   about 17% to its simulated time. The tests commit_latency and
   enable_latency were run at ENGINES = 4 only in a local build (worst
-  148.6 cclk cycles, as at ENGINES = 3).
+  148.6 cclk cycles, as at ENGINES = 3). The reset_lines test, at the end
+  of reset_alone, took 0.9 s as a run of its own name, and reset_alone
+  with it 1.5 to 2.0 s (seeds 1 to 3), in a local build. At ENGINES = 4
+  it was run only in a local build, as a run of its own name (seeds 1
+  to 4, passing).
 * Each write of enable_latency names the stream of the oldest TLP
   without a report, or all three traffic streams, so that most writes
   meet a decision; a write that names only another stream is not made.
@@ -224,8 +234,8 @@ release 1.0's (run R15, commit fb90082) unless a row names another run.
 | Power | -- | R15: 143.4 mW (TT, SRAM power estimated) | run R15, signoff power |
 | Detailed routing memory | below the machine's 47 GB | R15: route stage 22.8 and 26.2 GB, final ECO 29.0 GB, on 12 threads | run R15 |
 | Cell count | about 50,000 (estimate) | 114,384 synthesized cells (about 105,420 logic cells); 126,694 in the final layout without physical cells | run R11, signoff size and scripts/check_cells.tcl |
-| Coverage | 90% lines and branches | 100% / 100% | signoff coverage, adcd6ff (CI trial) |
-| Mutants | 85% / 70% | 29 of 30, 19 of 20 | signoff mutants, adcd6ff (CI trial) |
+| Coverage | 90% lines and branches | 100% / 100% | signoff coverage, b97ee2f (local run) |
+| Mutants | 85% / 70% | 29 of 30, 19 of 20 | signoff mutants, b97ee2f (local run) |
 | CI time | about 20 minutes | 18 and 21 minutes alone; 20 and 25 beside ECO runs, 26 beside release run R12, 28 beside release run R13's route stage, 26 beside trial E4, 33 beside release run R16's placement and global route, 31 beside release run R19's global and detailed route | clean clones of e9bcca9, 0444561, d2d865d, d8f86f9, 659b59b, 852a6e6, ccb9645, d056d9a and adcd6ff |
 
 ## Test
@@ -233,7 +243,9 @@ release 1.0's (run R15, commit fb90082) unless a row names another run.
     make ci
 
 This runs the reference model's selftest, `signoff run --only
-lock,design,bench,mutants,coverage`, the bench's discarded-line case, the
+lock,design,bench,mutants,coverage`, the bench's discarded-line case, its
+lost-line case (reset_alone on a copy of the RTL whose cclk reset keeps the
+egress unit's waiting lines must fail in the reset_lines test), the
 four-state reset simulation with its bad-input case, the flow through
 placement, `signoff run --early` on the placed database, the floorplan
 check with its bad-input case, and the bad-input cases of the final ECO's
