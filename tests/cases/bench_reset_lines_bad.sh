@@ -25,6 +25,9 @@ fail() {
 # A copy of the design and bench, with the one change
 # ----------------------------------------------------------------------------
 
+mkdir -p "$work" || fail "could not make the work folder"
+# the build runs in the copy, so the work folder is made absolute
+work=$(cd "$work" && pwd)
 rm -rf "$work/root"
 mkdir -p "$work/root"
 cp -r "$root/rtl" "$root/tb" "$root/design.json" "$work/root/" || fail "could not copy the sources"
