@@ -236,7 +236,7 @@ release 1.0's (run R15, commit fb90082) unless a row names another run.
 | Cell count | about 50,000 (estimate) | 114,384 synthesized cells (about 105,420 logic cells); 126,694 in the final layout without physical cells | run R11, signoff size and scripts/check_cells.tcl |
 | Coverage | 90% lines and branches | 100% / 100% | signoff coverage, b97ee2f (local run) |
 | Mutants | 85% / 70% | 29 of 30, 19 of 20 | signoff mutants, b97ee2f (local run) |
-| CI time | about 20 minutes | 18 and 21 minutes alone; 20 and 25 beside ECO runs, 26 beside release run R12, 28 beside release run R13's route stage, 26 beside trial E4, 33 beside release run R16's placement and global route, 31 beside release run R19's global and detailed route | clean clones of e9bcca9, 0444561, d2d865d, d8f86f9, 659b59b, 852a6e6, ccb9645, d056d9a and adcd6ff |
+| CI time | about 20 minutes | 18 and 21 minutes alone; 20 and 25 beside ECO runs, 26 beside release run R12, 28 beside release run R13's route stage, 26 beside trial E4, 33 beside release run R16's placement and global route, 31 beside release run R19's global and detailed route; 35 alone with the lost-line case | clean clones of e9bcca9, 0444561, d2d865d, d8f86f9, 659b59b, 852a6e6, ccb9645, d056d9a, adcd6ff and fb4d4b4 |
 
 ## Test
 
