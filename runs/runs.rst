@@ -100,6 +100,11 @@ R19  60c70d4           release run (60c70d4,  +1.3 (flow,   --            -1.5 (
                        stopped in the final
                        ECO's round 1 by the
                        session's end
+R20  60c70d4           release run (700ae51)  -7.8 (flow,   --            +0.3 (flow,    0            0       --              r20_release.rst
+                       stopped in the final   swapped)                    swapped)
+                       ECO's round 3 (two
+                       DRT-1231 stops) by
+                       the session's end
 E3   b142754           finish stage and       -8.4          --            +6.1           --           1       --              e3_final_eco_check.rst
                        final ECO of 9599530
                        on R12's build,

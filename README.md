@@ -20,57 +20,53 @@ and a record of each run that decided something.
 
 ## Status
 
-**Signed off: release 1.0 is commit fb90082.** Run R15 (record in
-runs/r15_release.rst) is `make signoff` on a clean clone of fb90082 with
-an empty build folder. It ended in **SIGNOFF PASS** (27 checks; setup +5.9
-ps at SS, hold +2.0 ps at FF, cclk port skew 15.2 ps, clock-pin slew 47.4
-ps at TT, IR drop 1.23% VDD and 2.24% VSS, power 143.4 mW), the rtl check
-run on its own passed, and every project check passed. The hand-off views
-were built from its layout.
+**The last signed-off layout is release 1.0, commit fb90082** (run R15,
+record runs/r15_release.rst: SIGNOFF PASS, 27 checks, every project check
+passing). It holds the faults below, which main mends: the RTL ones by
+the changes listed under the RTL freeze below, the flow ones by commits
+484d48c, f590f17 and 94cef3d.
 
-**The RTL on main is not yet signed off.** Commit d056d9a mends seven
-faults of release 1.0's RTL and commit 60c70d4 an eighth (listed below,
-each with a bench test that fails before its change). Commits 484d48c,
-f590f17 and 94cef3d change the finish recipe: it fails unless a
-final-ECO round ends met, with no marker of the router's checker on a
-routed net or against a cell that the round changed, and with no clock
-pin over 60 ps at TT, and it writes the hand-off SDC and models from
-the constraints that sign-off reads.
+* Serious: an lclk reset whose abort meets a commit decision leaves the
+  TLP both committed and aborted, so its lines never leave and the
+  egress waits for ever.
+* Serious: a TLP decided without GHASH takes the last TLP record and one
+  more TLP is let in, which overwrites a live record, so committed lines
+  are lost or sent again.
+* Serious: an lclk reset can mark a stream insecure through a TLP that
+  it drops, with no log entry and no count.
+* The commit latency exceeds its 150-cycle limit (up to 152.0 cclk
+  cycles in the bench) when a key-set load or a STREAM_ENABLE write
+  meets a decision.
+* An AHB transfer whose address phase comes just after cclk_rst_n falls
+  ends OKAY with no effect; STATUS.tc_busy reads 0 during the
+  table-cache sweep; held read data can be cleared while hclk samples it
+  at a cclk reset.
+* Its finish recipe could write the GDS with no final-ECO round met, and
+  its hand-off SDC and models were not built from the constraints that
+  sign-off reads.
 
-The latest layout with that recipe is run R18's (record
-runs/r18_finish_tt_edges.rst): the RTL of d056d9a, built by run R17 as
-`make signoff` of a clean clone of d8654bb, then the finish recipe run
-again in R17's build and a second round run by hand. Its whole
-sign-off ended in **SIGNOFF OPEN**, 26 checks passed (slack 36 of 36
-with setup +5.0 ps at SS and hold +7.9 ps at FF, clocks 22 of 22 with
-the largest clock-pin edge 53.7 ps at TT, lvs, drc, routing, and IR
-drop 1.23% on VDD), and only rtl failed, under its 'tool:' row. It is
-not a release, because it lacks 60c70d4's RTL and was not a clean run.
+**The RTL and flow on main are not signed off.** No clean `make signoff`
+of them has reached a verdict. The latest, run R20 (record
+runs/r20_release.rst), is `make signoff` on a clean clone of commit
+700ae51 (the RTL of 60c70d4, the flow of 94cef3d) with an empty build
+folder. It was stopped at 23:23, 5 h 52 min after its start, in the final
+ECO's third round (the first two stopped on DRT-1231 at scan flops' SE
+pins), when the working session had to land, so
+it has no GDS, no project check on its layout and no verdict. By then:
+global route with no overflow; route stage 2 h 24 min with 0 router
+violations; flavour swaps setup -7.8 ps on their extraction; no clock
+pin over 60 ps at TT (largest 58.3 ps); latest cclk arrival 327.3 ps at
+SS (limit 350). A clean run needs about 6 h 10 min to 7 h
+from a clean checkout to a verdict on this machine, more than a working
+session's landing window, and a stopped run cannot be resumed in a later
+session, so the next attempt starts again from a clean checkout.
 
-Run R19 (runs/r19_release.rst) is `make signoff` on a clean clone of
-60c70d4 (the present RTL and flow; the clone was moved to adcd6ff, which
-adds only the bench test, before the sign-off part) with an empty build
-folder. It reached the final ECO's first round (route stage 2 h 24 min,
-no overflow, 0 router violations; flavour swaps setup +1.3 ps and hold
--1.5 ps at their extraction; no clock pin over 60 ps at TT, largest
-53.1 ps) when the working session ended, so it has no GDS and no
-verdict. Its build folder is not on the machine that the project runs
-on now, so the run cannot be resumed; a new clean `make signoff` is
-needed. Its latest cclk arrival, 345.6 ps at SS, is 4.4 ps under
-the clock check's 350-ps limit.
-
-**What stops SIGNOFF PASS** is the verdict of a clean `make signoff` of
-the present RTL and flow, which needs about 6 h 10 min, more than a
-working session's landing window, and the rtl check's split verdict,
-which stands under a 'tool:' row in signoff/pending: on R17's and R18's
-netlists it failed in all four whole runs (patience 4 and 8, -j 8 and
-10; 1,158 to 1,159 of 19,595 registers reported as differing, 392 RTL
-registers unpaired, as on R8's netlist with patience 12) and passed in
-all four runs on its own (7 of 7 items); make signoff fails unless it
-passes on its own. The clock table below and the skew schedule's
-section 5 give R17's and R18's figures where a row names them; the
-others are release 1.0's (run R15). views-check and views-bad pass on
-R17's views.
+The rtl check's registers item stands under a 'tool:' row in
+signoff/pending: on run R17's and R18's netlists it failed in all four
+whole runs (1,158 to 1,159 of 19,595 registers reported as differing)
+and passed in all four runs on its own (7 of 7 items); make signoff
+fails unless it passes on its own. With that row open, a whole run can
+end in SIGNOFF OPEN at best, which is not signed off.
 
 The flow's ECO steps (the route stage's ECO, the flavour swaps and the
 final ECO's rounds) are general scripts in flow/ that run in every build;
@@ -132,25 +128,27 @@ while 1 to 8 committed lines wait for credits, after which no line of
 before the reset may leave; coverage 100% of lines and branches, mutants 29 of 30 and 19 of 20
 caught, on b97ee2f in a local `signoff run --only
 lock,design,bench,mutants,coverage`), the constraints of both modes and the clock-domain
-crossings. Release 1.0's layout is closed; the present RTL's layout is built (runs R17 and R18) but not signed off.
+crossings. Release 1.0's layout is closed; no layout of the present RTL
+and flow is signed off.
 
 Open:
 
-* `make signoff` of the present RTL and flow to SIGNOFF PASS from a
-  clean checkout (run R19 stopped before its end and cannot be
-  resumed), views rebuilt from that layout, and the
-  integration notes' power and IR figures made true of it.
+* `make signoff` of the present RTL and flow to a verdict from a clean
+  checkout (run R20 was stopped in its final ECO's third round), views rebuilt from that
+  layout and checked, and the target table, the integration notes'
+  clock, power and IR figures and the skew schedule's section 5 made
+  true of it. Until then the layout figures below are release 1.0's.
 * The rtl check's registers item fails in every whole run on R17's and
   R8's netlists and passes on its own ('tool:' row in signoff/pending).
-* The mended check's next round (routing again the nets of markers
-  against a changed cell) ran once, by hand, on R18's build (its record,
-  sections 4 and 5), not yet within a make run.
+* The final-ECO check's next round for markers against a changed cell
+  ran once, by hand, on R18's build (its record, sections 4 and 5), not
+  yet within a make run.
 * The router's DRT-1231 stops in the final ECO's detailed route (at the
   SE pin of a scan flop on a held scan-enable net) are retried, not
   removed: the flow routes the named pin's net again in the next round.
 * The cclk tree's late end varies between clean runs of the same flow
   (R13 319.3 ps, R14 350.1 ps, R15 324.3 ps, R17 326.8 ps, R19 345.6 ps
-  before its final ECO, at SS, limit 350), so a
+  and R20 327.3 ps before their final ECO, at SS, limit 350), so a
   rebuild can miss the clock check.
 
 Weaknesses known and not removed:
